@@ -1,0 +1,337 @@
+Fosston-VCS specification
+=========================
+
+Fosston-VCS is the egress VOQ credit scheduler of the fabric-attached packet processor. Ingress
+devices report the status of their virtual output queues, and the block turns those reports into
+credits for 8,192 VOQs (16 egress ports, 8 classes and 64 source devices). There is one scheduler
+per chip, serving 16 ports of 400GbE. The block is one flat level, ``fosston_vcs``, in ASAP7 on an
+L-shaped outline, with the core at 900 MHz and the fabric links at 625 MHz.
+
+What is seen at the ports, the message formats, the registers and the scheduling rules are given
+in the Fosston-VCS interface specification. This document covers how the block is built: units,
+pipelines, memories, clocks and resets, floorplan, power and the sizes and margins behind them.
+
+Overview
+--------
+
+Status words arrive on the status link, on ``clk_fab``. The receiver frames them, checks
+configuration packets and writes one entry per accepted word into a two-clock FIFO. On the core
+side the update pipeline reads one entry a cycle. A status entry sets or clears the source's bit in
+the active bitmap and sends the new status to the VOQ's flow-state bank in the same cycle.
+Packet entries go to the configuration unit.
+
+The scheduler side runs on its own. The class scheduler picks a port and a class in every core
+cycle, the flow scheduler reads that row of the bitmap and finds the next active source, and the
+VOQ's bank updates its deficit and decides whether a credit is due. Results are merged into a
+16-entry two-clock credit FIFO, which the fabric side drains onto the credit link.
+
+Units
+-----
+
+==================  ==================  =====  =====================================================
+Unit                Module              Clock  Function
+==================  ==================  =====  =====================================================
+Status receiver     ``fvs_rx``          fab    registers the link, framing, CRC-32, header match,
+                                               ``stat_ready``, dropped-word count
+Status FIFO         ``fvs_status_fifo`` both   64 x 64 on the regfile macro, Gray pointers
+Update pipeline     ``fvs_update``      core   bitmap write and status request to the bank
+Configuration       ``fvs_config``      core   packet buffer, registers, counters, read responses
+Port pacer          ``fvs_pacer``       core   16 token buckets
+Class scheduler     ``fvs_class_sched`` core   port round robin, strict priority, WRR
+Flow scheduler      ``fvs_flow_sched``  core   bitmap read, rotate and find-first-set,
+                                               round-robin pointers, row-active flags
+Bank crossbar       ``fvs_bank_xbar``   core   requests to the 8 banks, result merge
+Flow-state bank     ``fvs_bank`` (x8)   core   request queue and read-modify-write on its macro
+Credit output       ``fvs_credit_out``  both   message format, slot reservation, 16-entry FIFO
+Init                ``fvs_init``        core   clears banks and bitmap after a core reset
+Reset control       ``fvs_core_reset``, both   reset synchronizers and the handshake between
+                    ``fvs_fab_reset``          the domains
+==================  ==================  =====  =====================================================
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``fvs_sram_256x64``,
+``fvs_sram_128x64``, ``fvs_sram_64x64``, ``fvs_clock_gate`` and ``fvs_sync``.
+
+VOQ mapping
+~~~~~~~~~~~
+
+A VOQ's flow state is 16 bits: status [15:14], weight [13:10] and deficit [9:0]. Four VOQs share
+one 64-bit bank row. The VOQ ``{port, class, source}`` lives in
+
+* bank ``source[2:0] ^ class[2:0] ^ port[2:0]``,
+* row ``{port, class, source[5]}`` of that bank,
+* slot ``source[4:3]`` of the row.
+
+The exclusive OR spreads the 64 sources of one bitmap row over all eight banks, eight in each,
+and also spreads the 128 VOQs of one source. The mapping is one to one, because ``source[2:0]``
+can be recovered from the bank, the class and the port. For example VOQ 0x0A45 (port 1, class 2,
+source 5) is in bank 5 ^ 2 ^ 1 = 6, row 0x14, slot 0.
+
+Scheduler pipeline
+------------------
+
+From a port and class pick to the credit in the credit FIFO takes at most 9 core cycles when the
+pick meets no bank conflict.
+
+=====  ================================================================  =====================
+Stage  Work                                                              Unit
+=====  ================================================================  =====================
+1      port and class pick, slot reservation, in-flight flag set         class scheduler
+2      bitmap row address into the macro                                 flow scheduler
+3      bitmap row data registered                                        flow scheduler
+4      rotate by the row's pointer and find-first-set                    flow scheduler
+5      bank mapping, crossbar into the bank queue                        crossbar
+6      bank read address (issue)                                         bank
+7      bank data registered                                              bank
+8      flow-state loop                                                   bank
+9      result merge into the credit FIFO, bank write                     crossbar, bank
+=====  ================================================================  =====================
+
+A port has at most one pick in flight. Its round-robin pointer and its VOQs' deficits therefore
+never have two updates racing in the scheduler, and the per-port credit order is fixed by the
+rules of the interface specification alone. The scheduler can start a pick in every core cycle,
+so 16 ports with 9 cycles each keep up to 16 picks in flight.
+
+A pick ends early, at stage 5, when its bitmap row reads empty or when its bank queue has no
+room. It then leaves no trace: the pointer is unchanged, the slot is released and the port is free
+again. Status requests are never turned away. The update pipeline waits for room instead.
+
+Row-active flags
+~~~~~~~~~~~~~~~~
+
+The class scheduler offers a class only when that row's flag is set, so that it does not spend
+picks on empty rows. Every set-write of the update pipeline sets the flag. Only a scheduler read
+can show that a row has become empty, and that read can be overtaken by a newer set. Each pick in
+flight therefore carries a "row was set" bit, which any set-write to its row raises from its
+bitmap read cycle (stage 2) up to its flag update (stage 5). The flag is cleared only when the row
+read was all zero and that bit is low. A set and a clear in the same cycle leave the flag set.
+The regfile returns the old row when a row is read and written in one cycle, which the window
+covers because it starts at the read cycle.
+
+Flow-state banks
+~~~~~~~~~~~~~~~~
+
+Each bank holds 2,048 VOQs in one ``fakeram_256x64``. Requests enter a queue of
+``BANK_QUEUE_DEPTH`` entries in arrival order. A status request and a pick can arrive in the same
+cycle, and the status request is placed first. A configuration request enters only in a cycle with
+no other arrival.
+
+A read-modify-write takes the single-port macro twice. The read issues at cycle t, the macro data
+is registered at t+1, the flow-state loop runs at t+2 and the row is written at t+3. Writes take
+the macro before reads, so no read issues in the cycle in which an earlier read's row is written.
+When a request issues, its row is compared with the two reads still in flight (issued at t-1 and
+t-2). In the loop cycle the forward mux then takes, newest first:
+
+#. the modified-row register, when the read at t-1 was the same row,
+#. the row written in the previous cycle, when the read at t-2 was the same row,
+#. the registered macro data.
+
+The second source is needed because the row of the read at t-2 was written at t+1, after our read
+at t, and has already left the modified-row register. For example, reads of rows A, B and A in
+cycles 0, 1 and 2 have their loops in cycles 2, 3 and 4. In cycle 4 the modified-row register
+holds B, and A's new value, written in cycle 3, comes from the second source.
+
+The loop itself is the one-cycle path of the block: forward mux, 10-bit deficit update and
+eligibility test, from the modified-row register back into itself.
+
+Each bank has a two-entry result queue. A read that returns a result (a pick or a configuration
+read) issues only when the queued results plus the result-producing reads in flight leave a free
+entry. Without that rule a bank whose three picks read in cycles 0, 1 and 2 while the merge serves
+other banks would receive a third result into a full queue, and lose a credit and its port's
+in-flight flag for good. The crossbar merges the eight result queues and the configuration unit's
+register reads into the credit FIFO round robin, one per cycle.
+
+Credit FIFO slots
+~~~~~~~~~~~~~~~~~
+
+A pick reserves its credit FIFO slot at stage 1, and a configuration read reserves one before it
+starts, so nothing is dropped at the FIFO. A pick is started only when the entries in use, as the
+core side sees them, plus the reserved slots stay below 16. The slot becomes a write when the
+credit is merged, or is released when the pick ends without a credit.
+
+Throughput
+----------
+
+The link brings 625 M status words per second, which is 0.694 per core cycle. The update
+pipeline reads one entry per core cycle and so has 44% headroom. The goal for credits is 450 M/s,
+one every two core cycles, against 390.6 M/s needed for 16 x 400 Gb/s at 2 KB credits.
+
+Every status report and every pick costs one read-modify-write, which holds a bank's macro for two
+cycles, so the eight banks serve 4 RMW per core cycle, or 3,600 M/s. At the goals, with about one
+pick in ten ending without a credit, the load is 625 + 1.1 x 450 = 1,120 M/s, or 31% of the bank
+capacity. The workload run of the testbench reports the measured bank utilization.
+
+The status FIFO's 64 entries cover 64 / 0.694 = 92 core cycles of update stall before
+``stat_ready`` falls. The credit FIFO's slot loop is the pick latency (9 cycles) plus the fabric
+read and the Gray pointer's return (about 6 core cycles), so 0.5 credits per cycle need about 8
+slots. The 16 entries give twice that.
+
+The sizing parameter is ``BANK_QUEUE_DEPTH``, planned at 4 and accepted from 2 to 8. The
+workload is run at 2, 4 and 8 by the depth sweep script, which records the status and credit rates
+at each.
+
+Clocks
+------
+
+===========  ==========  =================  =====================  ==========================
+Clock        Port        Period             Uncertainty (setup)    Domain
+===========  ==========  =================  =====================  ==========================
+``clk_core`` clk_core    1,111 ps (900 MHz) 33 ps                  everything between the FIFOs
+``clk_fab``  clk_fab     1,600 ps (625 MHz) 48 ps                  receiver, FIFO write side,
+                                                                   credit FIFO read side
+shift        both ports  10 ns (100 MHz)    as above               scan shift
+===========  ==========  =================  =====================  ==========================
+
+Hold uncertainty is 8 ps on every clock. The two functional clocks are asynchronous. Every crossing
+goes through one of the two FIFOs (Gray pointers through two-stage synchronizers, data held
+stable until the pointer says it may be read) or through a listed two-stage synchronizer: the
+reset handshake levels, ``core_ready`` and the Gray-coded ``RX_DROP`` count. In timing, each
+crossing is bounded by a maximum delay of less than one period of the faster clock, so a Gray
+pointer never changes twice within a sample.
+
+The port budgets are 720 ps for status inputs, 800 ps for ``crd_ready`` and 640 ps for credit
+outputs and ``stat_ready``, all against the mean clock arrival at the port registers. Every output
+is driven from a flip-flop.
+
+The functional modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1
+and both clock ports carry the 10 ns shift clock. Chains never mix the two domains, so no lockup
+latches are needed.
+
+The block is one flat level, so there is no timing across a hierarchy to add up.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_fab_n`` are active low and asynchronous at the pins. ASAP7 scan flops have
+no asynchronous reset, so every functional flop has a synchronous reset taken from a two-stage
+synchronizer in its own domain. In ``test_mode`` the synchronizer and the handshake are bypassed, so
+the reset pin controls the reset during capture.
+
+A reset of either domain empties both FIFOs by a handshake of levels, which converges from any
+start state and with both resets asserted together:
+
+* Core reset. The core side synchronizes the pin and raises ``core_request`` while its logic keeps
+  running and stops touching the FIFOs. The fabric side lowers ``stat_ready`` and ``crd_valid``,
+  holds its FIFO pointers at 0 and acknowledges. Only then does the core logic enter reset, which
+  also clears the core's FIFO pointers. No status word is therefore accepted while the logic behind
+  the port is in reset. After release, ``fvs_init`` clears the banks and the bitmap (256 cycles)
+  before the core reports ready and ``stat_ready`` can rise.
+* Fabric reset. The fabric side resets its framing, lowers ``stat_ready`` and ``crd_valid`` at once
+  and raises ``fab_request``, keeping its FIFO pointers. The core stops reading status, starts no
+  pick or configuration read, lets the picks in flight finish without writing their credits,
+  clears its own pointers and acknowledges. Only then does the fabric side clear its pointers.
+
+In both cases the side that enters reset keeps its pointer until the other side has stopped,
+cleared and acknowledged, so a FIFO never compares a cleared pointer with a live one. Without that
+a credit FIFO left at pointers 9 and 9 would see 9 new entries once the core cleared its side to 0,
+and send old credits again.
+
+Because the fabric side cannot know where the sender was, after a fabric reset the receiver drops
+words until the first end-tagged word (inclusive) or the first start-tagged word, as the interface
+specification states. Configuration words that follow a reset are therefore never taken as status.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+The minimum assertion of either reset is 128 ``clk_fab`` cycles (204.8 ns). A synchronizer needs up
+to three cycles of its clock to pass a level (two stages plus the sampling uncertainty), and each
+handshake level is registered once more before it crosses. The longest chain is the fabric reset:
+
+=====================================================  ============  ==========
+Step                                                   Cycles        ns
+=====================================================  ============  ==========
+pin to ``fab_request`` (fabric synchronizer, register)  4 fab         6.4
+``fab_request`` into the core (synchronizer)           3 core        3.3
+core drain: picks in flight and bank queues            40 core       44.4
+``core_ack`` register and fabric synchronizer          1 core, 3 fab 5.9
+fabric pointer clear and settle                        2 fab         3.2
+total                                                                63.2
+=====================================================  ============  ==========
+
+The drain bound of 40 core cycles covers eight queued requests of two macro cycles each, the
+four-stage bank pipeline and 16 results merged one per cycle. The core reset's chain has no drain
+and takes about 17 ns. The minimum of 204.8 ns keeps more than three times the longest chain, so
+the whole handshake completes while the pin is still asserted.
+
+Memories
+--------
+
+==================  ======================  =====  ============  =================================
+Use                 Macro                   Count  Size (um)     Ports
+==================  ======================  =====  ============  =================================
+Flow state          ``fakeram_256x64``      8      16.72 x 42.0  single port
+Active bitmap       ``fakeregfile_128x64``  1      8.36 x 33.6   1R1W, bit write mask, clk_core
+Status FIFO         ``fakeregfile_64x64``   1      8.36 x 28.0   1R1W, write clk_fab, read clk_core
+==================  ======================  =====  ============  =================================
+
+The macros have typical-only Liberty (218 ps clock to output, 50 ps setup and hold), so timing
+derates them by 10% and every figure that rests on them is an estimate. Every macro output is
+registered before any logic. The shipped regfile simulation models have the wrong ports, so the
+testbench uses models of our own with the LEF's pin names. A read and a write of the same bitmap
+row in one cycle return the old row.
+
+Floorplan
+---------
+
+The outline is an L in a 2:1 bounding box, with the northeast corner (40% of the width and half
+the height) notched out for the fabric interface block. It is sized at 52% starting utilization
+from the cell area after the scan swap, which grows every flop from 0.2916 um2 (DFFHQNx1) to
+0.3645 um2 (SDFHx1), with room for two hold buffers on each macro input. With the planned 8,400 um2
+of cells and 6,133 um2 of macros the L needs (8,400 + 6,133) / 0.52 = 27,950 um2. The L is 80% of
+its box, so the box is 34,940 um2, about 264 x 132 um, and the notch about 106 x 66 um. The first
+synthesis sets the real figure, and the outline is frozen at RTL freeze.
+
+The banks stay away from the notch, in the west part, in two rows of four: one row flush with the
+south edge and one with the north edge. Each row is two mirrored pairs whose pin edges face a
+shared channel of about 14 um, in which both banks' read-modify-write engines sit, so the 64-bit
+data stays local and only narrow requests and results cross the crossbar. The bitmap sits in the
+band between the rows with its pins toward the flow scheduler. The status FIFO macro sits just west
+of the notch's west-facing edge with its pins toward the receiver. The credit FIFO sits under the
+notch's south-facing edge beside the credit pins. The pacer, class scheduler and configuration unit
+fill the southeast arm. Every macro is R0 or MY.
+
+Status pins go on the notch's west-facing edge on M4. Credit, clock and reset pins go on the
+notch's south-facing edge on M5, with the clocks on M7 next to the inner corner, in the order of
+the committed pin-order file. Test pins go on the west edge of the outline.
+
+Rules
+-----
+
+One rule set serves every block on the die. A script generates it from the installed kit at build
+time, and it only adds blockages and restrictions, so the kit's decks apply unchanged.
+
+* Every fourth M7 track and every fifth M6 track, counted on the kit's track grid from the die
+  origin, carry a routing blockage over the whole outline, for signal, clock and supply alike.
+* Clock nets from the root to the last-level drivers route on M6 and M7 only. Leaf nets are free.
+* Scan flops and cells with five or more signal pins get one site of padding on each side. Supply
+  pins are not counted, or every NAND2 would be padded.
+* Signals use M1 to M7. M8 and M9 carry only supply.
+
+A project script reads the routed database and writes the rule report for integration.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 straps, M6 and M7 straps between the reserved tracks, and wide M8
+and M9 straps, with the block's supply pins on M9. The gaps between reserved tracks are 0.224 um on
+M7 and 0.288 um on M6, which admits only minimum-width straps. An M6 and an M7 strap therefore run
+under every M8 strap with stacked vias, and the M8 pitch over the macros stays at 6.3 um or less.
+Macros join the grid through dense M5 over their M4 pins. The static drop limit is 2% per rail,
+with 4 mW for each bank, 3 mW for the bitmap and 2 mW for the status FIFO macro.
+
+Clock trees
+-----------
+
+The ``clk_core`` pin sits next to the notch's inner corner, the point nearest to the whole L. A
+trunk of placed buffers on M6 and M7 runs west along the middle band and south into the arm, and
+the tree builder makes the leaves below it. Skew must stay within 80 ps in each domain and the core
+insertion delay within 350 ps. The macros need 55 ps of hold at FF on their inputs, so their clock
+pins take a tap about 40 ps ahead of the registers that drive them. ``clk_fab`` serves a small
+region by the two notch edges.
+
+Scan and test
+-------------
+
+Synthesis maps flops to DFFHQN and inserts clock gates with their test enable on ``scan_en``. After
+the floorplan an odb script swaps every flop to SDFH, and after global placement it stitches the
+chains by location: one ``clk_fab`` chain on ``scan_in[0]`` and seven ``clk_core`` chains. No chain
+ends on a synchronizer's first stage. SDFHx1 has only QN, so each chain inverts between flops.
