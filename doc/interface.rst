@@ -120,7 +120,9 @@ header matches, CRC does not                    ``PKT_CRC``
 
 A framing error takes precedence over a foreign header, which takes precedence over a bad CRC.
 A start word while a packet is open ends the open packet as a framing error and opens the new
-one. A packet of more than eight commands stays open until its end word and is then counted as
+one. A word with both tags while a packet is open therefore adds two to ``PKT_FRAME``: one for the
+open packet and one for the packet that is too short. ``PKT_GOOD`` counts a packet when its first
+command starts, so a read of ``PKT_GOOD`` inside a packet includes that packet. A packet of more than eight commands stays open until its end word and is then counted as
 a framing error. Packet data words are never taken as status messages.
 
 After ``rst_fab_n`` the block cannot know whether the sender was inside a packet. It therefore
@@ -191,7 +193,8 @@ sources of each class.
 **Ports.** A port is eligible when it has at least one active class, no pick of its own in
 flight, and either its ``PACE[16]`` is 0 (unpaced, the reset value) or its bucket holds at least
 one credit. The bucket gains ``PACE[15:0]`` / 65,536 credits in every core cycle, holds at most
-two credits, and pays one credit for each credit message of the port. A rate of 1,778 paces a
+two credits, and pays one credit for each credit message of the port. The bucket fills only while the port is
+paced and never goes below zero. A rate of 1,778 paces a
 port to 24.42 M credits/s, just above 400 Gb/s at 2 KB credits. The scheduler starts at most one
 pick in each core cycle, taking eligible ports round robin. It starts none while ``CONTROL[0]``
 is 0.
@@ -210,13 +213,14 @@ costs 16 deficit units, so a normal VOQ of weight 0 earns one credit a visit.
 Step                                        Rule
 ==========================================  ==================================================
 status empty                                no credit, the pointer moves past the source
-deficit below 16                            deficit += quantum (saturating at 1,023)
+deficit below 16                            deficit += quantum
 then deficit 16 or more                     one credit message, deficit -= 16
 then deficit still 16 or more               the pointer stays on the source
 otherwise                                   the pointer moves to the next source
 ==========================================  ==================================================
 
-A fast VOQ of weight 3 therefore sends eight credits in a row, and a slow VOQ of weight 0 sends
+The deficit never exceeds 15 + 512 = 527, inside its 10 bits. A fast VOQ of weight 3 therefore
+sends eight credits in a row, and a slow VOQ of weight 0 sends
 one credit every second visit. After reset every weight is 0, so every active VOQ earns credits
 without any configuration.
 
@@ -261,8 +265,8 @@ except ``RX_DROP``, and both FIFOs. Status words already accepted and credits no
 lost. ``stat_ready`` falls within 10 ``clk_fab`` cycles of the assertion, before the core logic
 enters reset, and ``crd_valid`` falls at the same time. After release the block clears its
 memories for 256 core cycles and raises ``stat_ready`` within 400 ns of the release. A packet
-that was open is not applied. Its remaining words are dropped by the core and counted as
-nothing; the receiver's framing continues.
+that was open is not applied. Its remaining words are dropped by the core, and its end word is
+counted only if it is a framing error (``PKT_FRAME``). The receiver's framing continues.
 
 ``rst_fab_n`` alone clears the receiver's framing state and ``RX_DROP`` and empties both FIFOs.
 ``stat_ready`` and ``crd_valid`` are low from 4 ``clk_fab`` cycles after the assertion until

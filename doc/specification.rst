@@ -148,6 +148,59 @@ starts, so nothing is dropped at the FIFO. A pick is started only when the entri
 core side sees them, plus the reserved slots stay below 16. The slot becomes a write when the
 credit is merged, or is released when the pick ends without a credit.
 
+Update pipeline and configuration
+---------------------------------
+
+The update pipeline pops at most one status FIFO entry per core cycle. A status entry writes the
+bitmap bit (set for any status but empty) and enqueues the status request to its bank in the same
+cycle, and both wait while that bank's queue is full. The bitmap and the flow state therefore see
+status changes in one order.
+
+Start, data and end entries go to the configuration unit, which buffers up to eight commands of
+the open packet. On an end entry with a good verdict and a matching header it carries out the
+commands in order, one at a time. A ``FLOW`` write or read waits for its bank, where it enters the
+queue only in a cycle with no other arrival, and a read reserves a credit FIFO slot before it
+starts. While a packet executes, the update pipeline holds every entry, status entries included,
+so that a later status can never overtake the packet's commands. Any other end, a start while a
+packet is open, and a fabric reset discard the buffer. Data and end entries with no open packet
+are dropped, and such an end is counted only when its verdict is a framing error, which is how a
+one-word packet arrives.
+
+A configuration request takes its bank from a stage-5 pick of the same cycle, and that pick ends
+without a credit, as if the queue were full. Configuration reads write their row back unchanged,
+and every bank request counts once in ``RMW_CNT`` when it is written back. Picks that end at
+stage 5 cost no read-modify-write.
+
+The counters run one cycle behind their events, which no read inside a packet can see, and the
+counter increments are registered to keep the 32-bit adders off the long paths.
+
+Pacer
+~~~~~
+
+Each bucket counts in units of 1/65,536 credit and is capped at two credits. It gains the rate in
+every cycle while its port is paced, is checked when a pick starts and is charged one credit when
+the port's credit is merged. A charge never takes the bucket below zero, because a port picked
+while unpaced can be charged from an empty bucket. A port whose charge is still on its way needs
+two credits in its bucket to be picked again. At reset the WRR turn is class 5 with a count of 0,
+and the port pointer and every per-row source pointer are 0.
+
+Fabric reset and the core
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the fabric side is in reset (``core_flush``) the core starts no pick and no configuration
+read and stops popping the status FIFO. Picks in flight finish in their banks, so their state
+updates stand, but write no credit. A ``FLOW`` write still waiting for its bank is dropped, and a
+read that already holds its slot finishes with its response dropped at the merge. Once nothing is
+in flight the core clears its FIFO pointers and acknowledges.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates serve the bank queue entries, the bank's three 64-bit row registers, the bitmap data
+register, the round-robin pointers (one gate per port), the configuration command buffer, the
+``PACE`` and ``WRR`` registers, the response register and the credit FIFO entries. Each gate serves
+eight or more flops, and its test enable is ``scan_en``.
+
 Throughput
 ----------
 
@@ -233,24 +286,29 @@ Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
 The minimum assertion of either reset is 128 ``clk_fab`` cycles (204.8 ns). A synchronizer needs up
-to three cycles of its clock to pass a level (two stages plus the sampling uncertainty), and each
-handshake level is registered once more before it crosses. The longest chain is the fabric reset:
+to three cycles of its clock to pass a level (two stages, plus one when the first stage resolves
+late), and each handshake level is registered once more before it crosses. With Tc = 1.111 ns and
+Tf = 1.6 ns the worst cases are:
 
-=====================================================  ============  ==========
-Step                                                   Cycles        ns
-=====================================================  ============  ==========
-pin to ``fab_request`` (fabric synchronizer, register)  4 fab         6.4
-``fab_request`` into the core (synchronizer)           3 core        3.3
-core drain: picks in flight and bank queues            40 core       44.4
-``core_ack`` register and fabric synchronizer          1 core, 3 fab 5.9
-fabric pointer clear and settle                        2 fab         3.2
-total                                                                63.2
-=====================================================  ============  ==========
+==========================================================  ===================  ==========
+Step                                                        Cycles               ns
+==========================================================  ===================  ==========
+``rst_core_n`` asserted to ``stat_ready`` and ``crd_valid``  4 Tc + 4 Tf          10.8
+low
+``rst_core_n`` round trip to the core's pointers cleared    9 Tc + 4 Tf          16.4
+``rst_fab_n`` asserted to ``stat_ready`` and ``crd_valid``   4 Tf                 6.4
+low
+``rst_fab_n`` round trip to the fabric pointers cleared     8 Tf + (5 + D) Tc    18.4 + D Tc
+``rst_fab_n`` released to ``stat_ready``                    9 Tf + 4 Tc          18.8
+``rst_core_n`` released to ``stat_ready`` (init included)   265 Tc + 8 Tf        307
+==========================================================  ===================  ==========
 
-The drain bound of 40 core cycles covers eight queued requests of two macro cycles each, the
-four-stage bank pipeline and 16 results merged one per cycle. The core reset's chain has no drain
-and takes about 17 ns. The minimum of 204.8 ns keeps more than three times the longest chain, so
-the whole handshake completes while the pin is still asserted.
+D is the drain time of the core after ``core_flush``: picks in flight finish in their banks,
+queued requests (up to eight per bank at two macro cycles each) are served, and up to 16 results
+are merged one per cycle, which bounds D by about 40 core cycles. The fabric round trip is then at
+most 63 ns, and the minimum of 204.8 ns keeps more than three times that. The whole handshake
+therefore completes while the pin is still asserted, and 128 cycles would still cover a drain of
+up to 160 core cycles.
 
 Memories
 --------
