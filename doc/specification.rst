@@ -218,9 +218,12 @@ The status FIFO's 64 entries cover 64 / 0.694 = 92 core cycles of update stall b
 read and the Gray pointer's return (about 6 core cycles), so 0.5 credits per cycle need about 8
 slots. The 16 entries give twice that.
 
-The sizing parameter is ``BANK_QUEUE_DEPTH``, planned at 4 and accepted from 2 to 8. The
-workload is run at 2, 4 and 8 by the depth sweep script, which records the status and credit rates
-at each.
+The sizing parameter is ``BANK_QUEUE_DEPTH``, accepted from 2 to 8. It was planned at 4, and
+after the first synthesis it is set to 8, the depth that comes nearest the estimate of about 50,000
+instances (44,978 placed, against 41,396 at depth 4). The workload is run at 2, 4 and 8 by the depth
+sweep script, which records the status and credit rates at each. Note that a bank does not count a
+result popped in the same cycle when it decides whether a read may issue, so a third pick to one
+bank in a row waits a cycle even while the merge drains its queue.
 
 Clocks
 ------

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# Builds and runs a core unit testbench with Verilator: tests/unit/run_core.sh bank|smoke [OUT] [-Gname=value ...]
+# Builds and runs a core unit testbench with Verilator: tests/unit/run_core.sh bank|smoke|directed [OUT] [-Gname=value ...]
 set -euo pipefail
 
-test_name=${1:?usage: tests/unit/run_core.sh bank|smoke [OUT] [-Gname=value ...]}
+test_name=${1:?usage: tests/unit/run_core.sh bank|smoke|directed [OUT] [-Gname=value ...]}
 out=${2:-build/unit_core}
 shift $(( $# > 1 ? 2 : 1 ))
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -33,6 +33,13 @@ case $test_name in
     top=fvs_bank_tb
     sources=("$models/fakeram_256x64.v" "$models/icg.v" "$root/rtl/fvs_clock_gate.sv"
              "$root/rtl/fvs_sram_256x64.sv" "$root/rtl/fvs_bank.sv" "$root/tests/unit/fvs_bank_tb.sv")
+    ;;
+  directed)
+    # RTL_DIR points the run at another copy of the bank RTL
+    top=fvs_bank_directed_tb
+    rtl=${RTL_DIR:-$root/rtl}
+    sources=("$models/fakeram_256x64.v" "$models/icg.v" "$rtl/fvs_clock_gate.sv"
+             "$rtl/fvs_sram_256x64.sv" "$rtl/fvs_bank.sv" "$root/tests/unit/fvs_bank_directed_tb.sv")
     ;;
   smoke)
     top=fvs_smoke_tb
@@ -66,8 +73,20 @@ if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-S
 fi
 
 log=$out/$test_name.log
-timeout 600 "$obj/V$top" > "$log" 2>&1 || true
+status=0
+timeout 600 "$obj/V$top" > "$log" 2>&1 || status=$?
 tail -5 "$log"
+
+# The directed bench also reports through its exit status
+if [ "$test_name" = directed ]; then
+  if [ "$status" -eq 0 ] && grep -Eq "^[1-9][0-9]* passed, 0 failed$" "$log" \
+     && ! grep -q -e "^ERROR" -e "^FAIL" -e "Assertion failed" -e "%Error" -e "%Fatal" "$log"; then
+    exit 0
+  fi
+  echo "UNIT FAIL $test_name, see $log"
+  exit 1
+fi
+
 if grep -q "^UNIT PASS" "$log" && ! grep -q -e "ERROR" -e "UNIT FAIL" -e "Assertion failed" -e "%Error" "$log"; then
   exit 0
 fi

@@ -1,0 +1,24 @@
+Fosston-VCS runs
+================
+
+Each row is one run of the flow on the full design. Setup is at SS with ideal clocks before the
+clock tree and with propagated clocks after it, hold at FF. Instances count every placed instance
+(macros, taps and buffers included, fill excluded). The records below the table explain the runs
+that decided something.
+
+====  ==================  =========  ===============  ==========  =============  ========  =====  =========  ===================
+Run   Commit (RTL, flow)  Stage      Setup WNS (ps)   Setup TNS   Hold WNS (ps)  Overflow  DRC    Instances  Cell area (um2)
+                                     core / fab       (ps)        core / fab
+====  ==================  =========  ===============  ==========  =============  ========  =====  =========  ===================
+P1    bae927c, 0f22244    placement  met / met        0           -7.9 / -13.9   n/a       n/a    41,396     5,127 (floorplan)
+      depth 4
+P2    bae927c, 0f22244    placement  +33.1 / +140.3   0           -6.1 / -14.5   n/a       n/a    44,978     5,501 (floorplan)
+      depth 8
+====  ==================  =========  ===============  ==========  =============  ========  =====  =========  ===================
+
+Hold before the clock tree is shown for reference only, since it is repaired after the tree.
+
+Records
+-------
+
+* `Sizing the bank queue <p1_p2_sizing.rst>`_ (runs P1 and P2)
