@@ -124,6 +124,8 @@ unit:
 	SEEDS=1 tests/unit/run.sh
 	tests/unit/run_core.sh bank build/unit/bank
 	tests/unit/run_core.sh smoke build/unit/smoke
+	tests/unit/run_core.sh directed build/unit/directed
+	tests/unit/run_core.sh directed build/unit/directed2 -GBANK_QUEUE_DEPTH=2
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci-function
