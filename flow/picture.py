@@ -18,9 +18,10 @@ with open(boxes) as handle:
     for line in handle:
         fields = line.split()
         if fields[0] == "die":
-            scale = 1000.0 / int(fields[5])
-            box = [int(int(value) * scale) for value in fields[1:5]]
-            top.shapes(outline).insert(pya.Box(*box))
+            scale = 1000.0 / int(fields[1])
+            corners = [int(int(value) * scale) for value in fields[2:]]
+            points = [pya.Point(corners[index], corners[index + 1]) for index in range(0, len(corners), 2)]
+            top.shapes(outline).insert(pya.Path(points + [points[0]], 400))
             continue
         box = [int(int(value) * scale) for value in fields[1:5]]
         top.shapes(layers[fields[0]]).insert(pya.Box(*box))

@@ -4,8 +4,13 @@ set block [ord::get_db_block]
 set units {u_rx u_status_fifo u_update u_config u_pacer u_class_sched u_flow_sched u_bank_xbar gen_bank u_credit_out u_init u_reset}
 set out [open $::env(PICTURE_BOXES) w]
 
-set die [$block getDieArea]
-puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$block getDefUnits]"
+set corners {}
+set vertices [[$block getDieAreaPolygon] getPoints]
+for {set index 0} {$index < [$vertices size]} {incr index} {
+    set point [$vertices get $index]
+    lappend corners [$point getX] [$point getY]
+}
+puts $out "die [$block getDefUnits] $corners"
 
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
