@@ -20,18 +20,22 @@ FLOORPLAN_INPUTS = $(SETUP) flow/floorplan.tcl flow/pins.tcl flow/pin_order.cfg 
 PDN_INPUTS       = $(SETUP) flow/pdn.tcl $(BUILD_DIR)/2_floorplan.odb
 PLACE_INPUTS     = $(SETUP) flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc $(BUILD_DIR)/3_pdn.odb
 CLOCK_INPUTS     = $(SETUP) flow/clock.tcl constraints/func.sdc $(BUILD_DIR)/4_place.odb
-ROUTE_INPUTS     = $(SETUP) flow/route.tcl constraints/func.sdc $(BUILD_DIR)/5_clock.odb
-FINISH_INPUTS    = $(SETUP) flow/finish.tcl constraints/func.sdc $(BUILD_DIR)/6_route.odb
+GROUTE_INPUTS    = $(SETUP) flow/global_route.tcl constraints/func.sdc $(BUILD_DIR)/5_clock.odb
+ROUTE_INPUTS     = $(SETUP) flow/route.tcl constraints/func.sdc $(BUILD_DIR)/6_global_route.odb
+ECO_INPUTS       = $(SETUP) flow/eco.tcl constraints/func.sdc $(BUILD_DIR)/6_route.odb
+FINISH_INPUTS    = $(SETUP) flow/finish.tcl constraints/func.sdc $(BUILD_DIR)/6_eco.odb
 
-.PHONY: synth floorplan pdn place clock route finish gds ci-flow check-floorplan \
-        check-floorplan-bad clean-flow FORCE
+.PHONY: synth floorplan pdn place clock global-route route eco finish gds ci-flow check-floorplan \
+        check-floorplan-bad layout-checks clean-flow FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb
 clock: $(BUILD_DIR)/5_clock.odb
+global-route: $(BUILD_DIR)/6_global_route.odb
 route: $(BUILD_DIR)/6_route.odb
+eco: $(BUILD_DIR)/6_eco.odb
 finish: $(BUILD_DIR)/7_final.odb
 
 # Content stamps: each holds the hash of a stage's inputs and settings, and is rewritten
@@ -53,9 +57,13 @@ $(STAMPS)/place.sha: $(BUILD_DIR)/3_pdn.odb FORCE
 	$(call stamp,$@,$(PLACE_INPUTS),$(shell openroad -version))
 $(STAMPS)/clock.sha: $(BUILD_DIR)/4_place.odb FORCE
 	$(call stamp,$@,$(CLOCK_INPUTS),$(shell openroad -version))
-$(STAMPS)/route.sha: $(BUILD_DIR)/5_clock.odb FORCE
+$(STAMPS)/global_route.sha: $(BUILD_DIR)/5_clock.odb FORCE
+	$(call stamp,$@,$(GROUTE_INPUTS),$(shell openroad -version))
+$(STAMPS)/route.sha: $(BUILD_DIR)/6_global_route.odb FORCE
 	$(call stamp,$@,$(ROUTE_INPUTS),$(shell openroad -version))
-$(STAMPS)/finish.sha: $(BUILD_DIR)/6_route.odb FORCE
+$(STAMPS)/eco.sha: $(BUILD_DIR)/6_route.odb FORCE
+	$(call stamp,$@,$(ECO_INPUTS) $(if $(ECO_TCL),$(ECO_TCL)),$(shell openroad -version))
+$(STAMPS)/finish.sha: $(BUILD_DIR)/6_eco.odb FORCE
 	$(call stamp,$@,$(FINISH_INPUTS),$(shell openroad -version))
 
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
@@ -74,8 +82,14 @@ $(BUILD_DIR)/4_place.odb: $(STAMPS)/place.sha
 $(BUILD_DIR)/5_clock.odb: $(STAMPS)/clock.sha
 	$(OPENROAD) flow/clock.tcl > $(BUILD_DIR)/logs/5_clock.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/5_clock.log; exit 1; }
 
+$(BUILD_DIR)/6_global_route.odb: $(STAMPS)/global_route.sha
+	$(OPENROAD) flow/global_route.tcl > $(BUILD_DIR)/logs/6_global_route.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/6_global_route.log; exit 1; }
+
 $(BUILD_DIR)/6_route.odb: $(STAMPS)/route.sha
 	$(OPENROAD) flow/route.tcl > $(BUILD_DIR)/logs/6_route.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/6_route.log; exit 1; }
+
+$(BUILD_DIR)/6_eco.odb: $(STAMPS)/eco.sha
+	$(OPENROAD) flow/eco.tcl > $(BUILD_DIR)/logs/6_eco.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/6_eco.log; exit 1; }
 
 $(BUILD_DIR)/7_final.odb: $(STAMPS)/finish.sha
 	$(OPENROAD) flow/finish.tcl > $(BUILD_DIR)/logs/7_finish.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/7_finish.log; exit 1; }
@@ -108,6 +122,19 @@ check-floorplan-bad: $(BUILD_DIR)/4_place.odb
 	grep -q "FAIL macro_orientation" $(BUILD_DIR)/tests/check_rotated_bank.log
 	@echo "check_floorplan rejects a rotated bank as expected"
 
+# Targets that sign-off does not measure, on the final database; each check runs even when
+# an earlier one fails, and the target fails if any did
+FINAL := $(BUILD_DIR)/7_final
+layout-checks: $(FINAL).odb
+	status=0; \
+	CLOCK_ODB=$(FINAL).odb CLOCK_SPEF=$(FINAL).spef CLOCK_REPORT=$(BUILD_DIR)/reports/clock_report.txt \
+	    $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	RULE_ODB=$(FINAL).odb RULE_SET=$(BUILD_DIR)/rule_set.tcl RULE_REPORT=$(BUILD_DIR)/reports/rule_report.txt \
+	    openroad -python -exit scripts/rule_report.py || status=1; \
+	CELL_ODB=$(FINAL).odb CELL_REPORT=$(BUILD_DIR)/reports/cell_report.txt \
+	    openroad -python -exit scripts/cell_report.py || status=1; \
+	exit $$status
+
 ci-flow: $(BUILD_DIR)/4_place.odb
 	CHECK_ODB=$(BUILD_DIR)/4_place.odb $(OPENROAD) flow/check_floorplan.tcl
 	$(MAKE) check-floorplan-bad
@@ -118,7 +145,7 @@ clean-flow:
 
 # Function checks and unit tests
 .PHONY: ci ci-function unit
-ci: unit ci-function ci-flow
+ci: unit xcheck xcheck-bad ci-function ci-flow scan-shift scan-shift-bad
 
 unit:
 	SEEDS=1 tests/unit/run.sh
@@ -129,3 +156,46 @@ unit:
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci-function
+
+# Scan shift through the netlist of a database copy, and the four-state reset check of the RTL.
+# Both read what the flow left and never rebuild it, and write only under build/dft.
+DFT_DIR      := build/dft
+DFT_OPENROAD := openroad -no_init -threads 2 -exit
+SCAN_ODB     ?= $(BUILD_DIR)/4_place.odb
+SCAN_REPORT  ?= $(BUILD_DIR)/reports/scan_chains.txt
+SCAN_ORDER   ?= $(BUILD_DIR)/reports/scan_order.txt
+SCAN_CASES   := $(DFT_DIR)/tests/scan
+
+.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad
+
+scan-shift:
+	scripts/scan_shift.sh $(SCAN_ODB) $(SCAN_REPORT) $(DFT_DIR)/scan_shift
+
+# The shift must reject chain 3 cut open in the middle and chain 3 one flop short
+scan-shift-bad:
+	rm -rf $(SCAN_CASES) && mkdir -p $(SCAN_CASES)
+	cp $(SCAN_ODB) $(SCAN_CASES)/input.odb
+	cp $(SCAN_REPORT) $(SCAN_CASES)/scan_chains.txt
+	cp $(SCAN_ORDER) $(SCAN_CASES)/scan_order.txt
+	for defect in cut skip; do \
+	    SCAN_DEFECT=$$defect SCAN_DEFECT_CHAIN=3 SCAN_DEFECT_INPUT=$(SCAN_CASES)/input.odb \
+	    SCAN_ORDER=$(SCAN_CASES)/scan_order.txt CASE_ODB=$(SCAN_CASES)/$$defect.odb \
+	        $(DFT_OPENROAD) tests/cases/scan_chain_defect.tcl > $(SCAN_CASES)/$$defect.case.log 2>&1 || exit 1; \
+	    if scripts/scan_shift.sh $(SCAN_CASES)/$$defect.odb $(SCAN_CASES)/scan_chains.txt $(SCAN_CASES)/$$defect \
+	        > $(SCAN_CASES)/$$defect.log 2>&1; then echo "scan shift passed chain 3 with defect $$defect"; exit 1; fi; \
+	    test "$$(grep -c '^PASS chain' $(SCAN_CASES)/$$defect.log)" -eq 7 || { cat $(SCAN_CASES)/$$defect.log; exit 1; }; \
+	done
+	grep "^FAIL chain 3 clk_core pattern lost" $(SCAN_CASES)/cut.log
+	grep -E "^FAIL chain 3 clk_core length [0-9]+ at scan_out, report says [0-9]+$$" $(SCAN_CASES)/skip.log
+	@echo "scan shift rejects a cut chain and a short chain as expected"
+
+xcheck:
+	scripts/xcheck.sh $(DFT_DIR)/xcheck
+
+# The check must reject an RTL copy whose credit FIFO read pointer has no reset
+xcheck-bad:
+	mkdir -p $(DFT_DIR)/tests
+	if scripts/xcheck.sh $(DFT_DIR)/tests/xcheck_lost_reset tests/cases/xcheck_lost_reset.sed \
+	    > $(DFT_DIR)/tests/xcheck_lost_reset.log 2>&1; then echo "xcheck passed a pointer without reset"; exit 1; fi
+	grep -m 1 "^FAIL .* crd_valid x" $(DFT_DIR)/tests/xcheck_lost_reset.log
+	@echo "xcheck rejects a register without reset as expected"

@@ -48,7 +48,9 @@ Status link
 -----------
 
 Every word carries bits [63:62] as reserved. The sender drives them to 0 and the block ignores
-them. A transferred word is classified by its tags and the framing state:
+them everywhere: the header match and the CRC take them as 0. A header word with a reserved bit
+set therefore still matches, and its packet fails the CRC check if the sender's CRC covered the
+set bit. A transferred word is classified by its tags and the framing state:
 
 =============  =============  ===============  ============================================
 ``stat_sof``   ``stat_eof``   Framing state    Word is

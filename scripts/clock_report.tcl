@@ -1,0 +1,110 @@
+# Clock skew per domain and clk_core insertion delay of a database with a built tree
+# Usage: CLOCK_ODB=build/fosston_vcs/7_final.odb [CLOCK_SPEF=...] [CLOCK_REPORT=file] openroad -exit scripts/clock_report.tcl
+source flow/setup.tcl
+
+# The specification's limits, in ps
+set skew_limit 80.0
+set insertion_limit 350.0
+
+proc fail {message} {
+    puts "FAIL clock_report: $message"
+    exit 1
+}
+
+if {![info exists ::env(CLOCK_ODB)]} { fail "CLOCK_ODB is not set" }
+set odb $::env(CLOCK_ODB)
+if {![file readable $odb]} { fail "cannot read $odb" }
+if {[catch {
+    read_libraries
+    read_db $odb
+} message]} { fail "cannot load $odb: $message" }
+set_thread_count $threads
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_func_sdc
+set_propagated_clock [all_clocks]
+
+# Parasitics: the given SPEF, else extraction of a routed database, else placement estimates
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {[info exists ::env(CLOCK_SPEF)]} {
+    if {![file readable $::env(CLOCK_SPEF)]} { fail "cannot read $::env(CLOCK_SPEF)" }
+    read_spef -corner slow $::env(CLOCK_SPEF)
+    read_spef -corner fast $::env(CLOCK_SPEF)
+    set source "SPEF [file tail $::env(CLOCK_SPEF)]"
+} elseif {$routed} {
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set source "extracted wires"
+} else {
+    set_parasitics
+    estimate_parasitics -placement
+    set source "placement estimates"
+}
+
+# A clock port that still drives registers directly has no tree to judge
+foreach clock_port {clk_core clk_fab} {
+    set net [$block findNet $clock_port]
+    if {$net eq "NULL"} { fail "no net $clock_port" }
+    if {[llength [$net getITerms]] > 16} { fail "$clock_port drives [llength [$net getITerms]] pins directly: no clock tree" }
+}
+
+set lines {}
+lappend lines "# Clock report of [file tail $odb] ($source), arrivals with the sign-off derates, ps"
+lappend lines [format "%-9s %-6s %9s %9s %9s %9s %s" clock corner registers earliest latest skew verdict]
+set failed 0
+foreach clock {clk_core clk_fab} {
+    set registers {}
+    set macros {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend macros $pin
+        } else {
+            lappend registers $pin
+        }
+    }
+    if {[llength $registers] == 0} { fail "no registers on $clock" }
+    foreach corner {slow fast} property {arrival_max_rise arrival_min_rise} {
+        set arrivals {}
+        foreach pin $registers {
+            set arrival [get_property $pin $property]
+            if {![string is double -strict $arrival] || $arrival > 1e6} { fail "no arrival at [get_full_name $pin]" }
+            lappend arrivals $arrival
+        }
+        set arrivals [lsort -real $arrivals]
+        set earliest [lindex $arrivals 0]
+        set latest [lindex $arrivals end]
+        set skew [expr {$latest - $earliest}]
+        set verdict [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}]
+        if {$verdict eq "FAIL"} { set failed 1 }
+        lappend lines [format "%-9s %-6s %9d %9.1f %9.1f %9.1f %s skew, limit %.0f" $clock $corner \
+            [llength $registers] $earliest $latest $skew $verdict $skew_limit]
+        if {$clock eq "clk_core" && $corner eq "slow"} {
+            set verdict [expr {$latest <= $insertion_limit ? "PASS" : "FAIL"}]
+            if {$verdict eq "FAIL"} { set failed 1 }
+            lappend lines [format "%-9s %-6s %9s %9s %9.1f %9s %s insertion delay, limit %.0f" $clock $corner \
+                "" "" $latest "" $verdict $insertion_limit]
+        }
+    }
+    foreach pin $macros {
+        lappend lines [format "%-9s macro  %s at %.1f (slow), %.1f (fast)" $clock [get_full_name $pin] \
+            [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    }
+}
+
+set text [join $lines "\n"]
+puts $text
+if {[info exists ::env(CLOCK_REPORT)]} {
+    set handle [open $::env(CLOCK_REPORT) w]
+    puts $handle $text
+    close $handle
+}
+if {$failed} {
+    puts "FAIL clock_report: a limit is missed"
+    exit 1
+}
+puts "PASS clock_report"
