@@ -204,7 +204,9 @@ is 0.
 **Classes.** In the chosen port, class 7 goes first if active, then class 6 (strict priority).
 Otherwise classes 5 to 0 share by weighted round robin: a class gets ``WRR weight + 1`` picks in a
 row before the turn passes to the next active class, going down from 5 to 0 and wrapping. An
-inactive class loses its turn. Picks, not credits, are counted here.
+inactive class loses its turn. Picks that reach the VOQ's bank are counted here, whether or not
+they earn a credit. A pick that ends early, because its row turned out empty or its bank queue had
+no room, is not counted.
 
 **Sources.** Each port and class keeps a round-robin pointer over its 64 sources. A pick takes
 the first active source at or after the pointer. The VOQ's state is then updated with its

@@ -92,8 +92,8 @@ rules of the interface specification alone. The scheduler can start a pick in ev
 so 16 ports with 9 cycles each keep up to 16 picks in flight.
 
 A pick ends early, at stage 5, when its bitmap row reads empty or when its bank queue has no
-room. It then leaves no trace: the pointer is unchanged, the slot is released and the port is free
-again. Status requests are never turned away. The update pipeline waits for room instead.
+room. It then leaves no trace: the pointer is unchanged, the slot is released, the port's WRR turn and
+count are restored from a copy taken at the pick, and the port is free again. Status requests are never turned away. The update pipeline waits for room instead.
 
 Row-active flags
 ~~~~~~~~~~~~~~~~

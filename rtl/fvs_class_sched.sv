@@ -1,8 +1,8 @@
 // Port and class scheduler, the first pick stage.
 // Ports with an active class, no pick in flight and pacer credit are served round robin, and
 // at most one pick starts a cycle. In the chosen port class 7 goes first, then class 6, and
-// classes 5 to 0 share by weighted round robin, counted in picks. Every port's class choice is
-// worked out in parallel so that the port grant only steers the last mux.
+// classes 5 to 0 share by weighted round robin, counted in picks that reach a VOQ. Every port's
+// class choice is worked out in parallel so that the port grant only steers the last mux.
 module fvs_class_sched (
   input  logic         clk,
   input  logic         reset,
@@ -83,6 +83,8 @@ module fvs_class_sched (
     logic [2:0] wrr_class;
     logic [2:0] turn_q;
     logic [3:0] count_q;
+    logic [2:0] saved_turn_q;
+    logic [3:0] saved_count_q;
     logic [3:0] used;
     logic [3:0] weight;
     logic       weighted;
@@ -112,10 +114,22 @@ module fvs_class_sched (
     assign used = (wrr_class == turn_q) ? count_q : 4'd0;
     assign weight = wrr_weight[24 * port + 4 * wrr_class +: 4];
 
+    // A pick that ends at stage 5 reached no VOQ, so it gives its WRR turn back. The port has
+    // no other pick in flight, so the state saved at the pick is still the one to restore.
+    always_ff @(posedge clk) begin
+      if (pick_start & (grant == 4'(port))) begin
+        saved_turn_q <= turn_q;
+        saved_count_q <= count_q;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (reset) begin
         turn_q <= 3'd5;
         count_q <= 4'd0;
+      end else if (early_done_valid & (early_done_port == 4'(port))) begin
+        turn_q <= saved_turn_q;
+        count_q <= saved_count_q;
       end else if (pick_start & (grant == 4'(port)) & weighted) begin
         if (used == weight) begin
           turn_q <= (wrr_class == 3'd0) ? 3'd5 : wrr_class - 3'd1;
