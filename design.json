@@ -34,10 +34,11 @@
   "bench": {
     "top": "fvs_tb",
     "files": ["model/fvs_model.sv", "tb/fvs_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=config", "+test=schedule", "+test=paced", "+test=hazard",
+                 "+test=reset_core", "+test=reset_fab", "+test=reset_both", "+test=reset_phase"]
   },
   "spec": "doc/specification.rst",
   "model": "model/fvs_model.sv",

@@ -1,0 +1,1041 @@
+// Runs of the fosston_vcs testbench, included in fvs_tb
+
+  // ------------------------------------------------------------------
+  // Shared pieces
+
+  // reads in packets of up to eight; values of lost reads come back unknown
+  task automatic read_registers(int addresses[$], output logic [31:0] values[$]);
+    logic [63:0] commands[$];
+    int tags[$];
+    int first;
+    values.delete();
+    foreach (addresses[i]) begin
+      commands.push_back(command_word(OP_READ, addresses[i], canary_data(i)));
+      if (commands.size() == MAX_COMMANDS || i == addresses.size() - 1) begin
+        tags.push_back(queue_packet(commands));
+        commands.delete();
+      end
+    end
+    foreach (tags[t]) begin
+      wait_reads(tags[t]);
+      first = tag_first_read.exists(tags[t]) ? tag_first_read[tags[t]] : 0;
+      for (int id = first; id < first + (tag_read_count.exists(tags[t]) ? tag_read_count[tags[t]] : 0); id++)
+        values.push_back(read_done[id] ? read_value[id] : 32'hxxxx_xxxx);
+    end
+    while (values.size() < addresses.size()) values.push_back(32'hxxxx_xxxx);
+  endtask
+
+  function automatic void push_front_packet(logic [63:0] commands[$], output int tag);
+    logic [63:0] body[$];
+    link_word_t packet[$];
+    tag = next_tag++;
+    body.push_back(HEADER_WORD);
+    foreach (commands[i]) body.push_back(commands[i]);
+    seal_packet(body, packet, 0, 30'($urandom));
+    for (int i = packet.size() - 1; i >= 0; i--)
+      send_queue.push_front(word_item(packet[i].sof, packet[i].eof, packet[i].data,
+                                      packet[i].eof ? tag : 0));
+  endfunction
+
+  // every VOQ of ports first to last except the canary class
+  function automatic void pool_of_ports(int first, int last, int bank);
+    random_pool.delete();
+    for (int v = voq_id(first, 0, 0); v < voq_id(last + 1, 0, 0); v++)
+      if (!(voq_port(v) == 15 && voq_class(v) == 1) && (bank < 0 || bank_of(v) == bank))
+        random_pool.push_back(v);
+  endfunction
+
+  task automatic wait_credit(int voq, longint earlier, real limit_ns, string what);
+    real start;
+    start = $realtime;
+    while (voq_credits[voq] <= earlier) begin
+      fab_cycles(4);
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("%s: no credit for VOQ %04h within %0.0f ns", what, voq, limit_ns));
+        return;
+      end
+    end
+  endtask
+
+  // stops the sender between words, so that the next word offered is the first after a reset
+  task automatic sender_quiet();
+    sender_pause = 1;
+    while (stat_valid) @(posedge clk_fab);
+  endtask
+
+  task automatic random_still_ports(int ports[$], bit top_classes);
+    voq_setting settings[$];
+    logic [31:0] wrr_values[$];
+    logic [31:0] wrr_value;
+    foreach (ports[i]) begin
+      random_port_setup(ports[i], settings, wrr_value, top_classes);
+      wrr_values.push_back(wrr_value);
+    end
+    start_still_phase(settings, ports, wrr_values);
+  endtask
+
+  task automatic core_reset_and_wait();
+    sender_quiet();
+    hold_core_reset(RESET_MIN_FAB_CYCLES);
+    sender_pause = 0;
+    wait_stat_ready();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Sustained workload: status every fab cycle, every port saturated, pacers unpaced
+
+  task automatic test_workload();
+    int addresses[$];
+    logic [31:0] start_values[$];
+    logic [31:0] end_values[$];
+    longint core_start;
+    longint core_end;
+    longint window_cycles;
+    longint window_status;
+    longint window_credits;
+    longint window_stalls;
+    longint start_cycle;
+    longint start_status;
+    longint start_credits;
+    real status_mps;
+    real credit_mps;
+    real utilization;
+    int tag;
+
+    power_on();
+    pool_of_ports(0, 15, -1);
+    random_status_min = STATUS_EMPTY;
+    random_status_max = STATUS_FAST;
+    idle_percent = 0;
+    random_on = 1;
+    wait_ns(2000.0);
+
+    // counters at the start of the window
+    addresses = '{REG_STATUS_CNT, REG_PICK_CNT, REG_RMW_CNT};
+    tag = queue_packet('{command_word(OP_READ, REG_STATUS_CNT, 0), command_word(OP_READ, REG_PICK_CNT, 0),
+                         command_word(OP_READ, REG_RMW_CNT, 0)});
+    wait_closed(tag);
+    core_start = core_cycle;
+    start_cycle = fab_cycle;
+    start_status = status_transferred;
+    start_credits = credits_seen;
+    window_stalls = 0;
+
+    // measurement window
+    for (int i = 0; i < 6250; i++) begin
+      @(posedge clk_fab);
+      if (stat_valid && !stat_ready) window_stalls++;
+    end
+    window_cycles = fab_cycle - start_cycle;
+    window_status = status_transferred - start_status;
+    window_credits = credits_seen - start_credits;
+
+    tag = queue_packet('{command_word(OP_READ, REG_STATUS_CNT, 0), command_word(OP_READ, REG_PICK_CNT, 0),
+                         command_word(OP_READ, REG_RMW_CNT, 0)});
+    wait_closed(tag);
+    core_end = core_cycle;
+    wait_reads(tag);
+    for (int id = tag_first_read[tag]; id < tag_first_read[tag] + 3; id++)
+      end_values.push_back(read_done[id] ? read_value[id] : 32'hxxxx_xxxx);
+    for (int id = tag_first_read[tag - 1]; id < tag_first_read[tag - 1] + 3; id++)
+      start_values.push_back(read_done[id] ? read_value[id] : 32'hxxxx_xxxx);
+
+    status_mps = real'(window_status) * 1000.0 / (real'(window_cycles) * FAB_PERIOD_NS);
+    credit_mps = real'(window_credits) * 1000.0 / (real'(window_cycles) * FAB_PERIOD_NS);
+    utilization = real'(end_values[2] - start_values[2]) / real'(core_end - core_start) / 4.0;
+    $display("workload: %0d status words and %0d credits in %0d fab cycles, %0d stalled cycles",
+             window_status, window_credits, window_cycles, window_stalls);
+    $display("workload: STATUS_CNT %0d to %0d, PICK_CNT %0d to %0d, RMW_CNT %0d to %0d over %0d core cycles",
+             start_values[0], end_values[0], start_values[1], end_values[1], start_values[2],
+             end_values[2], core_end - core_start);
+    $display("FIGURE status_mps %0.1f", status_mps);
+    $display("FIGURE credit_mps %0.1f", credit_mps);
+    $display("FIGURE bank_utilization_pct %0.1f", utilization * 100.0);
+    $display("FIGURE cycles %0d", core_cycle);
+
+    if ($isunknown(end_values[1]) || end_values[1] - start_values[1] + CREDIT_FIFO_ENTRIES < window_credits)
+      fail($sformatf("PICK_CNT rose by %0d, fewer than the %0d credits seen", end_values[1] - start_values[1],
+                     window_credits));
+    if ($isunknown(end_values[2]) || end_values[2] <= start_values[2])
+      fail("RMW_CNT did not advance under load");
+
+    // drained: exact counters
+    random_on = 0;
+    fab_cycles(200);
+    check_counters("after the workload");
+    check_credit_count("after the workload", 1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Configuration packets
+
+  task automatic send_packet_file();
+    vector_line_t lines[VECTOR_LINES];
+    logic [63:0] expected[$];
+    int index;
+    int tag;
+    int verdicts[4];
+    int packets;
+    verdicts = '{VERDICT_GOOD, VERDICT_CRC, VERDICT_FRAME, VERDICT_FOREIGN};
+    read_vectors("tests/cases/packets.hex", lines);
+    index = 0;
+    packets = 0;
+    while (lines[index][67:64] != 4'hF) begin
+      if (index >= VECTOR_LINES - 1 || !(lines[index][67:64] inside {4'h0, 4'h1, 4'h2})) begin
+        fail($sformatf("packet file unreadable at line %0d", index));
+        return;
+      end
+      tag = next_tag++;
+      while (lines[index][67:64] inside {4'h0, 4'h1, 4'h2}) begin
+        send_queue.push_back(word_item(lines[index][65], lines[index][64], lines[index][63:0],
+                                       lines[index][64] ? tag : 0));
+        index++;
+      end
+      expected.delete();
+      while (lines[index][67:64] == 4'h4) expected.push_back(lines[index++][63:0]);
+      if (lines[index][67:64] != 4'h5) begin
+        fail($sformatf("packet file: no verdict at line %0d", index));
+        return;
+      end
+      wait_reads(tag);
+      if (!tag_verdict.exists(tag) || tag_verdict[tag] != verdicts[lines[index][1:0]])
+        fail($sformatf("packet file line %0d: framing model disagrees with the file's verdict", index));
+      else if (tag_read_count[tag] != expected.size())
+        fail($sformatf("packet file line %0d: %0d reads, file expects %0d responses", index,
+                       tag_read_count[tag], expected.size()));
+      else
+        foreach (expected[i])
+          if (!read_done[tag_first_read[tag] + i] || read_value[tag_first_read[tag] + i] != expected[i][31:0])
+            fail($sformatf("packet file line %0d: response %0d is not %08h", index, i, expected[i][31:0]));
+      packets++;
+      index++;
+    end
+    if (packets == 0) fail("no packets read from the packet file");
+  endtask
+
+  task automatic test_config();
+    int addresses[$];
+    logic [31:0] values[$];
+    logic [31:0] value;
+    logic [63:0] commands[$];
+    int tag;
+    int tags[$];
+    int quiet_voq;
+    int active_voqs[$];
+    longint stalls_before;
+    longint drop_before;
+
+    power_on();
+
+    // reset values, before any traffic
+    addresses = '{REG_ID, REG_CONTROL, REG_STATUS_CNT, REG_PKT_CRC, REG_PKT_FRAME, REG_PKT_FOREIGN,
+                  REG_RX_DROP, REG_CREDIT_CNT, REG_PICK_CNT, REG_RMW_CNT};
+    for (int p = 0; p < PORTS; p++) begin
+      addresses.push_back(REG_PACE + p);
+      addresses.push_back(REG_WRR + p);
+    end
+    read_registers(addresses, values);
+    for (int i = 2; i <= 9; i++) begin
+      if (addresses[i] == REG_RX_DROP) begin
+        if (values[i] != 1) fail($sformatf("RX_DROP after power-on is %0d, expected 1 (the resynchronization word)", values[i]));
+      end else if (values[i] !== 0) begin
+        fail($sformatf("register %04h is %08h after reset, expected 0", addresses[i], values[i]));
+      end
+    end
+    addresses = '{REG_FLOW + 0, REG_FLOW + 8191, REG_FLOW + 'h0A45};
+    read_registers(addresses, values);
+    foreach (values[i])
+      if ((values[i] & 32'hFFFF) !== 0) fail($sformatf("FLOW %04h is %08h after reset", addresses[i], values[i]));
+
+    // traffic beside the packets, so that responses share the link with credits
+    active_voqs = '{voq_id(2, 3, 5), voq_id(9, 7, 1), voq_id(12, 0, 63)};
+    queue_status(active_voqs[0], STATUS_NORMAL);
+    queue_status(active_voqs[1], STATUS_FAST);
+    queue_status(active_voqs[2], STATUS_SLOW);
+    ready_percent = 70;
+    ready_low_burst = 12;
+
+    // writes, masks and read-back in one packet, several reads in order
+    commands = '{command_word(OP_WRITE, REG_PACE + 3, 32'hFFFF_FFFF), command_word(OP_READ, REG_PACE + 3, 0),
+                 command_word(OP_WRITE, REG_WRR + 7, 32'hFFFF_FFFF), command_word(OP_READ, REG_WRR + 7, 0),
+                 command_word(OP_WRITE, REG_WRR + 2, 32'h0012_3456), command_word(OP_READ, REG_WRR + 2, 0),
+                 command_word(OP_READ, REG_ID, 0), command_word(OP_READ, REG_CONTROL, 0)};
+    tag = queue_packet(commands);
+    wait_reads(tag);
+    if (tag_verdict[tag] != VERDICT_GOOD || tag_read_count[tag] != 5) fail("bench: first packet not taken as good");
+
+    // unlisted addresses read 0 and ignore writes, read-only registers ignore writes
+    commands = '{command_word(OP_WRITE, 'h0002, 32'h1234_5678), command_word(OP_READ, 'h0002, 0),
+                 command_word(OP_READ, 'h000F, 0), command_word(OP_READ, 'h0030, 0),
+                 command_word(OP_READ, 'h0049, 0), command_word(OP_READ, 'h1FFF, 0),
+                 command_word(OP_READ, 'h4000, 0), command_word(OP_READ, 'hFFFF, 0)};
+    tag = queue_packet(commands);
+    wait_reads(tag);
+    commands = '{command_word(OP_WRITE, REG_ID, 32'h0), command_word(OP_READ, REG_ID, 0),
+                 command_word(OP_WRITE, REG_PKT_CRC, 32'h55), command_word(OP_WRITE, REG_PACE + 16, 32'h1FFFF),
+                 command_word(OP_READ, 'h0030, 0), command_word(OP_WRITE, REG_CONTROL, 32'hFFFF_FFFF),
+                 command_word(OP_READ, REG_CONTROL, 0)};
+    tag = queue_packet(commands);
+    wait_reads(tag);
+
+    // opcodes 0 and 3 do nothing and return nothing
+    commands = '{command_word(OP_NOP, REG_ID, canary_data(1)), command_word(OP_READ, REG_WRR + 2, 0),
+                 command_word(OP_NOP3, REG_WRR + 2, canary_data(2)), command_word(OP_READ, REG_ID, 0)};
+    tag = queue_packet(commands);
+    wait_reads(tag);
+
+    // FLOW: a weight write keeps status and deficit
+    quiet_voq = voq_id(4, 4, 4);
+    commands = '{command_word(OP_WRITE, REG_FLOW + quiet_voq, 32'hFFFF_FFF5), command_word(OP_READ, REG_FLOW + quiet_voq, 0),
+                 command_word(OP_WRITE, REG_FLOW + active_voqs[1], 32'h0000_0002),
+                 command_word(OP_READ, REG_FLOW + active_voqs[1], 0)};
+    tag = queue_packet(commands);
+    wait_reads(tag);
+    value = read_value[tag_first_read[tag]];
+    if ((value & 32'hFFFF) !== 16'h1400)
+      fail($sformatf("FLOW of idle VOQ %04h reads %08h after a weight write of 5, expected 00001400", quiet_voq, value));
+    value = read_value[tag_first_read[tag] + 1];
+    if (value[15:14] !== 2'(STATUS_FAST) || value[13:10] !== 4'd2 || value[9:0] > 10'd527)
+      fail($sformatf("FLOW of active VOQ %04h reads %08h, expected fast, weight 2", active_voqs[1], value));
+
+    // bad CRC, foreign headers, too long, all with writes that must not land
+    tag = queue_packet('{command_word(OP_WRITE, REG_WRR + 1, 32'h00AB_CDEF), command_word(OP_READ, REG_WRR + 1, 0)},
+                       HEADER_WORD, 32'h0000_0100);
+    tag = queue_packet('{command_word(OP_WRITE, REG_WRR + 1, 32'h0011_1111), command_word(OP_READ, REG_WRR + 1, 0)},
+                       {48'h0022_680D_9249, 16'h0800});
+    tag = queue_packet('{command_word(OP_WRITE, REG_PACE + 1, 32'h0001_0001), command_word(OP_READ, REG_PACE + 1, 0)},
+                       {48'h0022_680D_9248, 16'h0806}, 32'h8000_0000);
+    tag = queue_packet('{command_word(OP_WRITE, REG_PACE + 1, 32'h0001_0002), command_word(OP_READ, REG_PACE + 1, 0)},
+                       {48'h0022_680D_1248, 16'h0800});
+
+    // a reserved header bit still matches; the CRC takes it as 0
+    tag = queue_packet('{command_word(OP_WRITE, REG_PACE + 1, 32'h0001_0003), command_word(OP_READ, REG_PACE + 1, 0)},
+                       {48'h4022_680D_9248, 16'h0800});
+    begin
+      logic [63:0] body[$];
+      link_word_t packet[$];
+      body = '{HEADER_WORD, command_word(OP_WRITE, REG_PACE + 2, 32'h0001_0004), command_word(OP_READ, REG_PACE + 2, 0)};
+      seal_packet(body, packet);
+      packet[0].data[63] = 1'b1;
+      foreach (packet[i]) send_queue.push_back(word_item(packet[i].sof, packet[i].eof, packet[i].data, packet[i].eof ? next_tag : 0));
+      tag = next_tag++;
+      wait_reads(tag);
+      if (tag_verdict[tag] != VERDICT_GOOD || !read_done[tag_first_read[tag]])
+        fail("packet with a reserved header bit and a CRC over it as 0 was not applied");
+    end
+    commands.delete();
+    commands.push_back(command_word(OP_WRITE, REG_WRR + 1, 32'h0022_2222));
+    for (int i = 0; i < MAX_COMMANDS; i++) commands.push_back(command_word(OP_READ, REG_WRR + 1, canary_data(i)));
+    tag = queue_packet(commands);
+    tag = queue_packet(commands, {48'h0022_680D_9249, 16'h0800}, 32'h1);
+
+    // eight commands are allowed, and a header alone is a good packet
+    commands.delete();
+    for (int i = 0; i < MAX_COMMANDS; i++) commands.push_back(command_word(OP_READ, REG_WRR + (i & 3), canary_data(i)));
+    tag = queue_packet(commands);
+    wait_reads(tag);
+    tag = queue_packet(commands[0:-1]);
+    wait_closed(tag);
+    if (tag_verdict[tag] != VERDICT_GOOD) fail("bench: header-only packet not taken as good");
+
+    // start inside a packet: the open one is a framing error, the new one is applied
+    send_queue.push_back(word_item(1, 0, HEADER_WORD));
+    send_queue.push_back(word_item(0, 0, command_word(OP_WRITE, REG_WRR + 5, 32'h0033_3333)));
+    send_queue.push_back(word_item(0, 0, command_word(OP_READ, REG_WRR + 5, canary_data(3))));
+    tag = queue_packet('{command_word(OP_WRITE, REG_WRR + 6, 32'h0044_4444), command_word(OP_READ, REG_WRR + 6, 0)});
+    wait_reads(tag);
+
+    // start and end on one word, alone and while a packet is open
+    send_queue.push_back(word_item(1, 1, HEADER_WORD));
+    send_queue.push_back(word_item(1, 0, HEADER_WORD));
+    send_queue.push_back(word_item(0, 0, command_word(OP_READ, REG_ID, canary_data(4))));
+    send_queue.push_back(word_item(1, 1, HEADER_WORD));
+
+    // stray ends, then status traffic goes on
+    send_queue.push_back(word_item(0, 1, {32'h0, canary_data(5)}));
+    queue_status(voq_id(6, 6, 6), STATUS_NORMAL);
+    send_queue.push_back(word_item(0, 1, 64'h0));
+    queue_status(voq_id(6, 6, 7), STATUS_FAST);
+    wait_credit(voq_id(6, 6, 7), 0, 3000.0, "status after a stray end");
+
+    // reads of everything touched, against the register model
+    addresses = '{REG_WRR + 1, REG_WRR + 2, REG_WRR + 5, REG_WRR + 6, REG_WRR + 7, REG_PACE + 1, REG_PACE + 3, REG_CONTROL};
+    read_registers(addresses, values);
+    check_counters("after the packet cases");
+
+    // a good packet held by the sender while stat_ready is low: one bank takes all status
+    pool_of_ports(0, 15, 5);
+    random_status_min = STATUS_EMPTY;
+    random_status_max = STATUS_SLOW;
+    random_on = 1;
+    // the packet goes in while the sender is already held, up to six tries
+    stalls_before = packet_word_stalls;
+    for (int attempt = 0; attempt < 6 && packet_word_stalls == stalls_before; attempt++) begin
+      while (stat_ready !== 1'b0) @(posedge clk_fab);
+      push_front_packet('{command_word(OP_WRITE, REG_WRR + 9, 32'h0055_5555 + attempt),
+                          command_word(OP_READ, REG_WRR + 9, 0), command_word(OP_READ, REG_ID, canary_data(6)),
+                          command_word(OP_READ, REG_CONTROL, canary_data(7)), command_word(OP_READ, REG_WRR + 9, 0),
+                          command_word(OP_READ, REG_ID, canary_data(8)), command_word(OP_READ, REG_WRR + 8, 0),
+                          command_word(OP_READ, REG_WRR + 9, canary_data(9))}, tag);
+      wait_reads(tag);
+      if (tag_verdict[tag] != VERDICT_GOOD || !read_done[tag_first_read[tag]])
+        fail("packet held against stat_ready low was not applied");
+    end
+    if (packet_word_stalls == stalls_before)
+      fail("stall case did not run: stat_ready never fell while a packet word was offered");
+    $display("config: %0d cycles with a packet word held against stat_ready low", packet_word_stalls - stalls_before);
+    random_on = 0;
+    foreach (random_pool[i])
+      if (voq_status[random_pool[i]] != STATUS_EMPTY) queue_status(random_pool[i], STATUS_EMPTY);
+    wait (send_queue.size() == 0);
+
+    // packet truncated by rst_fab_n: the sender starts a new packet after release
+    sender_quiet();
+    send_queue.push_back(word_item(1, 0, HEADER_WORD));
+    send_queue.push_back(word_item(0, 0, command_word(OP_WRITE, REG_WRR + 4, 32'h0066_6666)));
+    send_queue.push_back(word_item(0, 0, command_word(OP_READ, REG_WRR + 4, canary_data(9))));
+    sender_pause = 0;
+    wait (send_queue.size() == 0);
+    sender_quiet();
+    fab_cycles(3);
+    hold_fab_reset(RESET_MIN_FAB_CYCLES);
+    push_front_packet('{command_word(OP_READ, REG_WRR + 4, canary_data(10)), command_word(OP_READ, REG_PKT_GOOD, 0)}, tag);
+    sender_pause = 0;
+    wait_reads(tag);
+
+    // truncated again, and the sender then finishes the old packet, which is dropped to its end
+    sender_quiet();
+    send_queue.push_back(word_item(1, 0, HEADER_WORD));
+    send_queue.push_back(word_item(0, 0, command_word(OP_WRITE, REG_WRR + 4, 32'h0077_7777)));
+    sender_pause = 0;
+    wait (send_queue.size() == 0);
+    sender_quiet();
+    fab_cycles(3);
+    drop_before = rx_drop_expected;
+    hold_fab_reset(RESET_MIN_FAB_CYCLES);
+    send_queue.push_back(word_item(0, 0, command_word(OP_READ, REG_WRR + 4, canary_data(11))));
+    send_queue.push_back(word_item(0, 0, command_word(OP_READ, REG_ID, canary_data(12))));
+    send_queue.push_back(word_item(0, 1, {32'h0, canary_data(13)}));
+    sender_pause = 0;
+    wait_stat_ready();
+    queue_status(voq_id(6, 6, 8), STATUS_NORMAL);
+    wait_credit(voq_id(6, 6, 8), 0, 3000.0, "status after resynchronization");
+    if (rx_drop_expected != 3) fail("bench: resynchronization count");
+    read_registers('{REG_WRR + 4}, values);
+
+    // fixed packets sealed by zlib, with their verdicts and responses
+    send_packet_file();
+
+    ready_percent = 100;
+    ready_low_burst = 0;
+    fab_cycles(300);
+    check_counters("at the end");
+    check_credit_count("at the end", 0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Scheduling
+
+  task automatic test_schedule();
+    voq_setting settings[$];
+    voq_setting setting;
+    logic [31:0] wrr_values[$];
+    logic [31:0] wrr_value;
+    int ports[$];
+    int dr4_voqs[$];
+    int statuses[3];
+
+    power_on();
+
+    // straight after init, no weight written: every active VOQ earns credits
+    statuses = '{STATUS_SLOW, STATUS_NORMAL, STATUS_FAST};
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 3; k++) begin
+        dr4_voqs.push_back(voq_id(p, (p + 3) % CLASSES, 5 + 17 * k));
+        queue_status(dr4_voqs[$], statuses[(p + k) % 3]);
+      end
+    wait_ns(3000.0);
+    foreach (dr4_voqs[i])
+      if (voq_credits[dr4_voqs[i]] == 0)
+        fail($sformatf("VOQ %04h (status %0d, weight 0) earned no credit after init", dr4_voqs[i],
+                       voq_status[dr4_voqs[i]]));
+
+    // strict priority, WRR, DRR, and one random port, tracked against the model
+    core_reset_and_wait();
+    settings.delete();
+    for (int k = 0; k < 2; k++) begin
+      setting = new();
+      setting.voq = voq_id(0, 7, 3 + 40 * k);
+      setting.status = k ? STATUS_SLOW : STATUS_NORMAL;
+      setting.weight = k;
+      settings.push_back(setting);
+    end
+    for (int k = 0; k < 2; k++) begin
+      setting = new();
+      setting.voq = voq_id(0, 6, 10 + k);
+      setting.status = STATUS_FAST;
+      setting.weight = 0;
+      settings.push_back(setting);
+    end
+    setting = new();
+    setting.voq = voq_id(0, 4, 63);
+    setting.status = STATUS_NORMAL;
+    setting.weight = 1;
+    settings.push_back(setting);
+    wrr_values.push_back(32'h0);
+
+    for (int c = 0; c < WRR_CLASSES; c++)
+      for (int k = 0; k <= c % 3; k++) begin
+        setting = new();
+        setting.voq = voq_id(1, c, 7 * k + c);
+        setting.status = STATUS_SLOW + (c + k) % 3;
+        setting.weight = (c * 5 + k) % 4;
+        settings.push_back(setting);
+      end
+    wrr_values.push_back(32'h0031_2032);
+
+    for (int s = 0; s < 8; s++) begin
+      setting = new();
+      setting.voq = voq_id(2, 3, 8 * s + s % 3);
+      setting.status = STATUS_SLOW + s % 3;
+      setting.weight = (s / 3) % 4;
+      settings.push_back(setting);
+    end
+    wrr_values.push_back(32'h0);
+
+    random_port_setup(3, settings, wrr_value, 1);
+    wrr_values.push_back(wrr_value);
+    ports = '{0, 1, 2, 3};
+    start_still_phase(settings, ports, wrr_values);
+    run_tracked(200, 30000.0);
+
+    // strict priority steps down: class 7 cleared, then class 6
+    set_control(0);
+    stop_tracking();
+    for (int k = 0; k < 2; k++) queue_status(voq_id(0, 7, 3 + 40 * k), STATUS_EMPTY);
+    for (int p = 1; p <= 3; p++)
+      for (int v = voq_id(p, 0, 0); v < voq_id(p + 1, 0, 0); v++)
+        if (voq_status[v] != STATUS_EMPTY) queue_status(v, STATUS_EMPTY);
+    settings.delete();
+    start_still_phase(settings, '{0}, '{32'h0});
+    run_tracked(60, 10000.0);
+    set_control(0);
+    stop_tracking();
+    for (int k = 0; k < 2; k++) queue_status(voq_id(0, 6, 10 + k), STATUS_EMPTY);
+    start_still_phase(settings, '{0}, '{32'h0});
+    run_tracked(30, 10000.0);
+
+    // every port at once, random set-ups
+    core_reset_and_wait();
+    settings.delete();
+    wrr_values.delete();
+    ports.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      random_port_setup(p, settings, wrr_value, p % 4 != 0);
+      wrr_values.push_back(wrr_value);
+      ports.push_back(p);
+    end
+    start_still_phase(settings, ports, wrr_values);
+    run_tracked(120, 40000.0);
+    stop_tracking();
+    check_counters("after scheduling");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Port pacing at port rate
+
+  task automatic test_paced();
+    int addresses[$];
+    logic [31:0] values[$];
+    longint start_credits[PORTS];
+    longint start_cycle;
+    longint start_total;
+    real window_ns;
+    real expected_port;
+    real measured_total;
+    real measured_port;
+    int burst_voq;
+    longint burst_before;
+
+    power_on();
+    for (int p = 0; p < PORTS; p++) begin
+      addresses.push_back(REG_PACE + p);
+      values.push_back(32'h0001_0000 | PACE_RATE_PORT);
+    end
+    config_writes(addresses, values);
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 4; k++) queue_status(voq_id(p, p % CLASSES, 9 * k + p), STATUS_NORMAL);
+    wait_ns(2000.0);
+
+    start_cycle = fab_cycle;
+    start_total = credits_seen;
+    foreach (start_credits[p]) start_credits[p] = port_credits[p];
+    fab_cycles(10000);
+    window_ns = real'(fab_cycle - start_cycle) * FAB_PERIOD_NS;
+    expected_port = real'(PACE_RATE_PORT) / PACE_ONE * 1000.0 / core_period_ns;
+    measured_total = real'(credits_seen - start_total) * 1000.0 / window_ns;
+    $display("paced: %0d credits in %0.0f ns, expected %0.2f M/s per port", credits_seen - start_total,
+             window_ns, expected_port);
+    $display("FIGURE paced_credit_mps %0.1f", measured_total);
+    if (measured_total < 0.99 * PORTS * expected_port || measured_total > 1.01 * PORTS * expected_port)
+      fail($sformatf("paced credit rate %0.2f M/s, expected %0.2f within 1%%", measured_total,
+                     PORTS * expected_port));
+    // per port, 2% allows for a credit of window quantization and the two-credit bucket
+    for (int p = 0; p < PORTS; p++) begin
+      measured_port = real'(port_credits[p] - start_credits[p]) * 1000.0 / window_ns;
+      if (measured_port < 0.98 * expected_port || measured_port > 1.02 * expected_port)
+        fail($sformatf("port %0d paced at %0.2f M/s, expected %0.2f", p, measured_port, expected_port));
+    end
+
+    // the bucket holds at most two credits: after a long idle a port bursts at most that much
+    burst_voq = voq_id(0, 0, 9);
+    for (int k = 0; k < 4; k++) queue_status(voq_id(0, 0, 9 * k), STATUS_EMPTY);
+    wait_ns(3000.0);
+    burst_before = port_credits[0];
+    queue_status(burst_voq, STATUS_NORMAL);
+    wait_credit(burst_voq, voq_credits[burst_voq], 2000.0, "paced port after idle");
+    burst_before = port_credits[0] - 1;
+    wait_ns(200.0);
+    // two stored credits, 200 ns at port rate, and one for the pick already in flight
+    if (port_credits[0] - burst_before > 2 + int'(200.0 * expected_port / 1000.0) + 1)
+      fail($sformatf("paced port sent %0d credits in 200 ns after an idle period", port_credits[0] - burst_before));
+
+    check_counters("after pacing");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Hazards
+
+  // Clear of a row's last source with a set of a new source at each offset after it
+  task automatic row_set_sweep(int port, int class_index, int offsets, int repeats);
+    int current;
+    int other;
+    int swap;
+    longint earlier;
+    current = voq_id(port, class_index, 10);
+    other = voq_id(port, class_index, 40);
+    queue_status(current, STATUS_NORMAL);
+    wait_credit(current, voq_credits[current] + 2, 3000.0, "row sweep start");
+    for (int offset = 0; offset < offsets; offset++)
+      for (int r = 0; r < repeats; r++) begin
+        earlier = voq_credits[other];
+        queue_status(current, STATUS_EMPTY);
+        queue_idle(offset);
+        queue_status(other, STATUS_NORMAL);
+        wait_credit(other, earlier, 3000.0,
+                    $sformatf("row %0d.%0d stranded, set %0d cycles after the clear", port, class_index, offset));
+        wait_credit(other, voq_credits[other], 3000.0, "row sweep");
+        swap = current;
+        current = other;
+        other = swap;
+      end
+    queue_status(current, STATUS_EMPTY);
+  endtask
+
+  task automatic test_hazard();
+    int target;
+    int partner;
+    int statuses[$];
+    int weights[4];
+    longint credits_a;
+    longint credits_b;
+    longint start_a;
+    longint start_b;
+    logic [31:0] value;
+    logic [31:0] values[$];
+    int ports[$];
+    longint stall_start;
+    longint stall_cycles;
+
+    power_on();
+
+    // DR-2: set of a new source around the clear of the last one
+    row_set_sweep(5, 2, 24, 2);
+    row_set_sweep(6, 7, 12, 1);
+
+    // status and pick on one VOQ
+    target = voq_id(7, 4, 20);
+    for (int i = 0; i < 300; i++) begin
+      queue_status(target, $urandom_range(STATUS_FAST));
+      queue_idle($urandom_range(15));
+    end
+    queue_status(target, STATUS_NORMAL);
+    wait (send_queue.size() == 0);
+    wait_credit(target, voq_credits[target], 3000.0, "VOQ after a status race");
+    queue_status(target, STATUS_EMPTY);
+    wait (send_queue.size() == 0);
+    fab_cycles(STALE_READY_CYCLES + 50);
+    config_read(REG_FLOW + target, value);
+    if ((value & 32'hFFFF) !== 0)
+      fail($sformatf("FLOW of emptied VOQ %04h reads %08h, expected status and deficit 0", target, value));
+
+    // FLOW weight writes while the VOQ is picked; shares follow the new weight
+    target = voq_id(8, 1, 4);
+    partner = voq_id(8, 1, 3);
+    queue_status(partner, STATUS_NORMAL);
+    queue_status(target, STATUS_NORMAL);
+    weights = '{3, 1, 7, 0};
+    foreach (weights[i]) begin
+      config_write(REG_FLOW + target, weights[i]);
+      wait_ns(300.0);
+      start_a = voq_credits[partner];
+      start_b = voq_credits[target];
+      wait_ns(3000.0);
+      credits_a = voq_credits[partner] - start_a;
+      credits_b = voq_credits[target] - start_b;
+      if (!share_within(credits_a, quantum(0, STATUS_NORMAL), credits_b, quantum(weights[i], STATUS_NORMAL),
+                        CREDIT_FIFO_ENTRIES + 1))
+        fail($sformatf("weight %0d: credits %0d and %0d do not follow the DRR share", weights[i], credits_a,
+                       credits_b));
+    end
+    config_read(REG_FLOW + target, value);
+    if (value[15:14] !== 2'(STATUS_NORMAL) || value[13:10] !== 4'd0)
+      fail($sformatf("FLOW of VOQ %04h reads %08h after weight writes", target, value));
+    queue_status(partner, STATUS_EMPTY);
+    queue_status(target, STATUS_EMPTY);
+
+    // WRR and PACE writes while picks run take effect from the next pick
+    target = voq_id(9, 5, 0);
+    partner = voq_id(9, 4, 0);
+    queue_status(target, STATUS_NORMAL);
+    queue_status(partner, STATUS_NORMAL);
+    for (int i = 0; i < 2; i++) begin
+      value = i == 0 ? 32'h0020_0000 : 32'h0013_0000;
+      config_write(REG_WRR + 9, value);
+      wait_ns(300.0);
+      start_a = voq_credits[target];
+      start_b = voq_credits[partner];
+      wait_ns(3000.0);
+      credits_a = voq_credits[target] - start_a;
+      credits_b = voq_credits[partner] - start_b;
+      if (credits_a * (value[19:16] + 1) - credits_b * (value[23:20] + 1) > (value[23:20] + 1) * (value[19:16] + 1)
+                                                                   + 17 * (value[23:20] + 1) ||
+          credits_b * (value[23:20] + 1) - credits_a * (value[19:16] + 1) > (value[23:20] + 1) * (value[19:16] + 1)
+                                                                   + 17 * (value[23:20] + 1))
+        fail($sformatf("WRR %08h: classes 5 and 4 got %0d and %0d credits", value, credits_a, credits_b));
+    end
+    config_write(REG_PACE + 9, 32'h0001_0000 | PACE_RATE_PORT);
+    wait_ns(300.0);
+    start_a = port_credits[9];
+    wait_ns(4000.0);
+    credits_a = port_credits[9] - start_a;
+    if (credits_a < 0.95 * 4000.0 * PACE_RATE_PORT / PACE_ONE / core_period_ns ||
+        credits_a > 1.05 * 4000.0 * PACE_RATE_PORT / PACE_ONE / core_period_ns + 3)
+      fail($sformatf("port 9 sent %0d credits in 4 us after a PACE write", credits_a));
+    config_write(REG_PACE + 9, 32'h0);
+    queue_status(target, STATUS_EMPTY);
+    queue_status(partner, STATUS_EMPTY);
+    wait (send_queue.size() == 0);
+    fab_cycles(STALE_READY_CYCLES + 50);
+    check_counters("after the race cases");
+
+    // DR-6 from outside: tracked ports under credit back-pressure and status stalls
+    core_reset_and_wait();
+    ports = '{0, 1, 2, 3};
+    random_still_ports(ports, 1);
+    pool_of_ports(8, 15, 3);
+    random_status_min = STATUS_EMPTY;
+    random_status_max = STATUS_FAST;
+    idle_percent = 0;
+    ready_percent = 50;
+    ready_low_burst = 40;
+    stall_start = fab_cycle;
+    stall_cycles = 0;
+    random_on = 1;
+    for (int i = 0; i < 5000; i++) begin
+      @(posedge clk_fab);
+      if (stat_valid && !stat_ready) stall_cycles++;
+    end
+    random_on = 0;
+    $display("hazard: %0d of %0d cycles with stat_ready low under one-bank load", stall_cycles,
+             fab_cycle - stall_start);
+    if (stall_cycles == 0) fail("back-pressure case did not run: stat_ready never fell");
+    ready_percent = 100;
+    ready_low_burst = 0;
+    run_tracked(60, 10000.0);
+    stop_tracking();
+    check_counters("after back-pressure");
+    check_credit_count("after back-pressure", 1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+
+  // background traffic for the reset runs: random status on ports 8 to 15, resent still
+  // statuses on tracked ports, credit back-pressure
+  task automatic reset_traffic(bit on);
+    pool_of_ports(8, 15, -1);
+    random_status_min = STATUS_EMPTY;
+    random_status_max = STATUS_FAST;
+    idle_percent = 40;
+    random_on = on;
+    ready_percent = on ? 70 : 100;
+    ready_low_burst = on ? 30 : 0;
+  endtask
+
+  int probe_number = 0;
+
+  // first word after the reset: a status message for a fresh VOQ, or a read packet
+  task automatic queue_probe(bit packet, output int voq, output int tag);
+    voq = voq_id(4 + probe_number % 4, probe_number % 8, 60 - probe_number % 32);
+    probe_number++;
+    tag = 0;
+    if (packet) push_front_packet('{command_word(OP_READ, REG_STATUS_CNT, canary_data(probe_number)),
+                                    command_word(OP_READ, REG_ID, 0)}, tag);
+    else send_queue.push_front(word_item(0, 0, status_word(voq, STATUS_FAST)));
+  endtask
+
+  task automatic check_probe(bit packet, int voq, int tag, longint status_low, longint status_high, string what);
+    logic [31:0] value;
+    if (packet) begin
+      wait_reads(tag);
+      if (!read_done[tag_first_read[tag]]) begin
+        fail({what, ": read packet offered first after the reset got no response"});
+        return;
+      end
+      value = read_value[tag_first_read[tag]];
+      if (value < status_low || value > status_high)
+        fail($sformatf("%s: STATUS_CNT %0d just after the reset, expected %0d to %0d", what, value,
+                       status_low, status_high));
+    end else begin
+      wait_credit(voq, 0, 3000.0, {what, ": status offered first after the reset"});
+    end
+  endtask
+
+  // rst_core_n alone at the minimum length, asserted phase_ns after a fab edge
+  task automatic core_reset_event(real phase_ns, bit packet, string what);
+    int voq;
+    int tag;
+    sender_quiet();
+    @(posedge clk_fab);
+    wait_ns(phase_ns);
+    fork
+      hold_core_reset(RESET_MIN_FAB_CYCLES);
+    join_none
+    fab_cycles(CORE_RESET_FALL_CYCLES + 2);
+    queue_probe(packet, voq, tag);
+    if (!packet) voq_credits[voq] = 0;
+    sender_pause = 0;
+    wait (rst_core_n === 1'b1);
+    wait_stat_ready();
+    check_probe(packet, voq, tag, 0, 0, what);
+  endtask
+
+  // rst_fab_n alone; the sender is reset with it and resynchronizes or opens a packet
+  task automatic fab_reset_event(real phase_ns, bit packet, string what);
+    int voq;
+    int tag;
+    longint low;
+    longint high;
+    @(posedge clk_fab);
+    wait_ns(phase_ns);
+    fork
+      hold_fab_reset(RESET_MIN_FAB_CYCLES);
+    join_none
+    sender_pause = 1;
+    sender_abort = 1;
+    fab_cycles(FAB_RESET_FALL_CYCLES + 2);
+    low = status_lo;
+    high = status_hi;
+    if (packet) queue_probe(1, voq, tag);
+    else send_queue.push_front(word_item(0, 1, 64'h0));
+    sender_pause = 0;
+    wait (rst_fab_n === 1'b1);
+    wait_stat_ready();
+    if (packet) check_probe(1, voq, tag, low, high, what);
+  endtask
+
+  // both resets, asserted together or staggered, released in the given order
+  task automatic both_reset_event(int order, int gap, bit packet, string what);
+    int voq;
+    int tag;
+    sender_pause = 1;
+    sender_abort = 1;
+    @(posedge clk_fab);
+    wait_ns($urandom_range(1599) / 1000.0);
+    rst_core_n = 0;
+    if (order != 2) wait_ns($urandom_range(20) * FAB_PERIOD_NS);
+    rst_fab_n = 0;
+    fab_cycles(RESET_MIN_FAB_CYCLES + 1);
+    wait_ns($urandom_range(1599) / 1000.0);
+    if (order == 0) begin
+      rst_core_n = 1;
+      wait_ns(gap * FAB_PERIOD_NS);
+      rst_fab_n = 1;
+    end else if (order == 1) begin
+      rst_fab_n = 1;
+      wait_ns(gap * FAB_PERIOD_NS);
+      rst_core_n = 1;
+    end else begin
+      rst_core_n = 1;
+      rst_fab_n = 1;
+    end
+    if (packet) queue_probe(1, voq, tag);
+    else begin
+      queue_probe(0, voq, tag);
+      voq_credits[voq] = 0;
+      send_queue.push_front(word_item(0, 1, 64'h0));
+    end
+    sender_pause = 0;
+    wait_stat_ready();
+    check_probe(packet, voq, tag, 0, 0, what);
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] values[$];
+    int tag;
+    power_on();
+    reset_traffic(1);
+    for (int i = 0; i < 6; i++) begin
+      if (i == 3) ready_percent = 20;
+      wait_ns(1500.0);
+      if (i == 2) begin
+        // rst_core_n inside a packet, whose remaining words the sender then sends
+        sender_quiet();
+        send_queue.push_back(word_item(1, 0, HEADER_WORD));
+        send_queue.push_back(word_item(0, 0, command_word(OP_WRITE, REG_WRR + 2, 32'h0012_3456)));
+        send_queue.push_back(word_item(0, 0, command_word(OP_READ, REG_WRR + 2, canary_data(20))));
+        sender_pause = 0;
+        wait (send_queue.size() == 0);
+        sender_quiet();
+        fork
+          hold_core_reset(RESET_MIN_FAB_CYCLES);
+        join_none
+        fab_cycles(CORE_RESET_FALL_CYCLES + 2);
+        send_queue.push_back(word_item(0, 0, command_word(OP_READ, REG_WRR + 2, canary_data(21))));
+        send_queue.push_back(word_item(0, 1, {32'h0, canary_data(22)}));
+        sender_pause = 0;
+        wait (rst_core_n === 1'b1);
+        wait_stat_ready();
+        read_registers('{REG_WRR + 2, REG_PKT_CRC, REG_PKT_FRAME, REG_PKT_FOREIGN}, values);
+        foreach (values[k])
+          if (values[k] !== 0) fail($sformatf("core reset inside a packet: register %0d reads %08h", k, values[k]));
+      end else begin
+        core_reset_event($urandom_range(1599) / 1000.0, i % 2, $sformatf("core reset %0d", i));
+      end
+      ready_percent = 70;
+      wait_ns(1000.0);
+      reset_traffic(0);
+      fab_cycles(300);
+      check_counters($sformatf("after core reset %0d", i));
+      reset_traffic(1);
+    end
+    reset_traffic(0);
+    fab_cycles(300);
+    check_credit_count("after core resets", 1);
+  endtask
+
+  task automatic test_reset_fab();
+    int ports[$];
+    int tag;
+    longint drop_before;
+    power_on();
+    ports = '{0, 1, 2, 3};
+    random_still_ports(ports, 1);
+    reset_traffic(1);
+    for (int i = 0; i < 7; i++) begin
+      wait_ns(1500.0);
+      if (i == 2 || i == 5) begin
+        // rst_fab_n inside a packet; after release the sender either finishes that packet
+        // or sends status without a resynchronization word; both are dropped to the end word
+        sender_quiet();
+        send_queue.push_back(word_item(1, 0, HEADER_WORD));
+        for (int k = 0; k < 3; k++)
+          send_queue.push_back(word_item(0, 0, command_word(OP_READ, REG_ID, canary_data(30 + k))));
+        sender_pause = 0;
+        wait (send_queue.size() == 0);
+        sender_quiet();
+        fork
+          hold_fab_reset(RESET_MIN_FAB_CYCLES);
+        join_none
+        fab_cycles(FAB_RESET_FALL_CYCLES + 2);
+        for (int k = 0; k < 3; k++)
+          if (i == 2) send_queue.push_back(word_item(0, 0, command_word(OP_READ, REG_ID, canary_data(33 + k))));
+          else send_queue.push_back(word_item(0, 0, {32'h0, canary_data(36 + k)}));
+        send_queue.push_back(word_item(0, 1, {32'h0, canary_data(39)}));
+        sender_pause = 0;
+        wait (rst_fab_n === 1'b1);
+        wait_stat_ready();
+        wait (send_queue.size() == 0);
+        fab_cycles(4);
+        if (rx_drop_expected != 4) fail("bench: words dropped after the fabric reset");
+      end else begin
+        fab_reset_event($urandom_range(1599) / 1000.0, i % 2, $sformatf("fab reset %0d", i));
+      end
+      wait_ns(1000.0);
+      reset_traffic(0);
+      fab_cycles(300);
+      check_counters($sformatf("after fab reset %0d", i));
+      run_tracked(20, 10000.0);
+      reset_traffic(1);
+    end
+    reset_traffic(0);
+    run_tracked(40, 10000.0);
+    stop_tracking();
+    fab_cycles(300);
+    check_credit_count("after fab resets", 0);
+  endtask
+
+  task automatic test_reset_both();
+    // a random start state: inputs toggle before any reset
+    rst_core_n = 1;
+    rst_fab_n = 1;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    repeat (300) begin
+      @(posedge clk_fab);
+      stat_valid <= 1'($urandom);
+      stat_sof <= 1'($urandom);
+      stat_eof <= 1'($urandom);
+      stat_data <= {32'($urandom), 32'($urandom)};
+      crd_ready <= 1'($urandom);
+    end
+    power_on();
+    reset_traffic(1);
+    for (int i = 0; i < 6; i++) begin
+      wait_ns(1500.0);
+      both_reset_event(i % 3, $urandom_range(60), i / 3, $sformatf("both resets %0d", i));
+      wait_ns(1000.0);
+      reset_traffic(0);
+      fab_cycles(300);
+      check_counters($sformatf("after both resets %0d", i));
+      reset_traffic(1);
+    end
+    reset_traffic(0);
+    fab_cycles(300);
+    check_credit_count("after both resets", 1);
+  endtask
+
+  // Release at each phase of a fab cycle; the core clock's phase moves between events
+  task automatic test_reset_phase();
+    int ports[$];
+    localparam int PHASES = 10;
+    power_on();
+    ports = '{0, 1, 2, 3};
+    random_still_ports(ports, 1);
+    reset_traffic(1);
+    for (int j = 0; j < PHASES; j++) begin
+      wait_ns(500.0);
+      fab_reset_event(j * FAB_PERIOD_NS / PHASES, j % 2, $sformatf("fab reset at phase %0d", j));
+      run_tracked(8, 5000.0);
+    end
+    stop_tracking();
+    for (int j = 0; j < PHASES; j++) begin
+      wait_ns(500.0);
+      core_reset_event(j * FAB_PERIOD_NS / PHASES, j % 2, $sformatf("core reset at phase %0d", j));
+      if (j % 3 == 2) begin
+        reset_traffic(0);
+        fab_cycles(300);
+        check_counters($sformatf("after core reset at phase %0d", j));
+        reset_traffic(1);
+      end
+    end
+    for (int j = 0; j < 4; j++) begin
+      wait_ns(500.0);
+      both_reset_event(j % 3, j * 7, j % 2, $sformatf("both resets at phase %0d", j));
+    end
+    reset_traffic(0);
+    fab_cycles(300);
+    check_counters("after the phase sweep");
+  endtask
