@@ -26,7 +26,7 @@ ECO_INPUTS       = $(SETUP) flow/eco.tcl constraints/func.sdc $(BUILD_DIR)/6_rou
 FINISH_INPUTS    = $(SETUP) flow/finish.tcl constraints/func.sdc $(BUILD_DIR)/6_eco.odb
 
 .PHONY: synth floorplan pdn place clock global-route route eco finish gds ci-flow check-floorplan \
-        check-floorplan-bad layout-checks clean-flow FORCE
+        check-floorplan-bad layout-checks layout-checks-bad clean-flow FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -134,6 +134,21 @@ layout-checks: $(FINAL).odb
 	CELL_ODB=$(FINAL).odb CELL_REPORT=$(BUILD_DIR)/reports/cell_report.txt \
 	    openroad -python -exit scripts/cell_report.py || status=1; \
 	exit $$status
+
+# Each layout check must fail where it cannot judge: the placed database has no clock tree
+# and no routed wires, and the missing file cannot be read
+layout-checks-bad: $(BUILD_DIR)/4_place.odb
+	mkdir -p $(BUILD_DIR)/tests
+	if CLOCK_ODB=$(BUILD_DIR)/4_place.odb $(OPENROAD) scripts/clock_report.tcl > $(BUILD_DIR)/tests/clock_report_bad.log 2>&1; then \
+	    echo "clock_report passed a database without a clock tree"; exit 1; fi
+	if RULE_ODB=$(BUILD_DIR)/4_place.odb RULE_SET=$(BUILD_DIR)/rule_set.tcl RULE_REPORT=$(BUILD_DIR)/tests/rule_report_bad.txt \
+	    openroad -python -exit scripts/rule_report.py > $(BUILD_DIR)/tests/rule_report_bad.log 2>&1; then \
+	    echo "rule_report passed a database without wires"; exit 1; fi
+	if CELL_ODB=$(BUILD_DIR)/tests/missing.odb CELL_REPORT=$(BUILD_DIR)/tests/cell_report_bad.txt \
+	    openroad -python -exit scripts/cell_report.py > $(BUILD_DIR)/tests/cell_report_bad.log 2>&1; then \
+	    echo "cell_report passed a missing database"; exit 1; fi
+	grep -h "^FAIL" $(BUILD_DIR)/tests/clock_report_bad.log $(BUILD_DIR)/tests/rule_report_bad.log $(BUILD_DIR)/tests/cell_report_bad.log
+	@echo "the layout checks reject bad inputs as expected"
 
 ci-flow: $(BUILD_DIR)/4_place.odb
 	CHECK_ODB=$(BUILD_DIR)/4_place.odb $(OPENROAD) flow/check_floorplan.tcl

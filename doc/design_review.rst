@@ -26,8 +26,9 @@ Serious findings
      - Each FIFO is reset by a handshake. The side entering reset keeps its pointer until the
        other side has stopped, cleared and acknowledged. The minimum reset length covers the
        round trip.
-     - Testbench reset runs (each reset alone in mid-traffic, at the minimum length and at each
-       release phase), checking for no duplicate credit and no replayed status.
+     - Testbench runs ``reset_core``, ``reset_fab``, ``reset_both`` and ``reset_phase`` (each reset
+       alone in mid-traffic, at the minimum length, together and at each release phase), and the
+       crossing unit test. ``reset_phase`` still fails on the DRR order and is listed as open.
    * - DR-2
      - A row holds one source, whose empty status clears its bit. The scheduler reads the zero
        row, a new source's set lands, and the zero-detect then clears the row-active flag. The
@@ -35,8 +36,9 @@ Serious findings
      - high
      - Each pick in flight carries a "row was set" bit from its read cycle to its flag update.
        The clear happens only if that bit is low, and a set wins in the same cycle.
-     - Testbench hazard run (a set at each offset around the clear), and an RTL assertion that
-       a row with any bit set keeps its flag once the pick retires.
+     - Testbench run ``hazard`` (a set at each offset around the clear), and an RTL assertion that
+       a row with any bit set keeps its flag once the pick retires. The assertion has not yet been
+       seen to fire on a broken copy.
    * - DR-3
      - A packet's start word is lost and its data words look like status messages, writing
        random VOQs. A lost end word swallows the status words that follow.
@@ -45,15 +47,16 @@ Serious findings
        Framing follows every transfer. A start inside a packet ends the old one bad, an
        over-long packet ends bad, and after a fabric reset the receiver drops words until an end
        or a start tag.
-     - Testbench configuration and reset runs (truncation by ``rst_fab_n``, start inside a
-       packet, stray end, resynchronization), with no packet word applied as status.
+     - Testbench runs ``config`` and ``reset_fab`` (truncation by ``rst_fab_n``, start inside a
+       packet, stray end, resynchronization), with canary VOQs that only packet words name, and
+       the receiver unit test.
    * - DR-4
      - Init clears every weight to 0. With a quantum of weight times status, a class-7 VOQ is
        picked forever without a credit and its port's lower classes starve.
      - high
      - The quantum is ``(weight + 1)`` times the status factor, with the credit cost chosen so
        that a normal VOQ of weight 0 earns one credit a visit.
-     - Testbench scheduling run: credits straight after init, with no weight written, on every
+     - Testbench run ``schedule``: credits straight after init, with no weight written, on every
        active VOQ.
    * - DR-5
      - 16 x 400e9 / 16,384 = 390.6 M/s, 13% under the goal of 450 M/s, so port-rate pacing can
@@ -61,35 +64,38 @@ Serious findings
      - high
      - The pacer's rate reaches a credit per core cycle and has an unpaced setting. The credit
        figure is measured with pacers above port rate, and a separate run checks 390.6 M/s.
-     - Testbench workload run (``credit_mps``) and paced run.
+     - Testbench runs ``workload`` (``credit_mps``) and ``paced`` (390.4 M credits/s).
    * - DR-6
      - A status request delays one pick's bank read by a cycle, so two picks on different banks
        finish in the same cycle. The slot reservation holds a slot but not a write cycle.
      - medium
      - A two-entry result queue per bank, no new result-producing read while it could overflow,
        and a round-robin merge into the credit FIFO.
-     - RTL assertions on the reservation count and the credit FIFO, and the testbench hazard run
-       with back-pressure (no credit lost or duplicated).
+     - RTL assertions on the reservation count and the credit FIFO, and the testbench run
+       ``hazard`` with back-pressure (no credit lost or duplicated). The reservation assertion
+       has not yet been seen to fire on a broken copy.
    * - DR-7
      - Counting the bank read like the bitmap read gave 10 stages, or a stage 5 near 920 of
        1,111 ps.
      - medium
      - Rotate and find-first-set share stage 4, and the bank read gets two stages.
-     - RTL assertion of at most 9 cycles from pick to credit FIFO write without conflicts, and
-       the placed timing of stages 4, 5 and 9 at SS.
+     - RTL assertion of at most 9 cycles from pick to credit FIFO write without conflicts (it
+       fails when the bound is lowered to 8), and the placed timing at SS (run P2: the worst path,
+       from the merge into a round-robin pointer, has 33 ps of slack).
    * - DR-8
      - Every flop grows from 0.2916 to 0.3645 um2 after the scan swap, so 9,000 flops add 656 um2
        and push 52% to about 54%.
      - medium
      - The outline is sized from the area after the swap, with the hold buffers counted in.
-     - Floorplan check of the utilization after the swap.
+     - Floorplan check of the utilization after the swap (run P2: 51.6% of the L).
    * - DR-9
      - Flop clock-to-output of about 44 ps against a macro hold of 55 ps plus 8 ps of
        uncertainty. About 880 macro input pins need two or more buffers each.
      - medium
      - Macro clock pins on a tap about 40 ps early, and room in the area budget for two hold
        buffers a macro input.
-     - FF hold after the clock tree, with the hold-buffer count in the run record.
+     - FF hold after the clock tree, with the hold-buffer count in the run record (not yet
+       recorded).
    * - DR-10
      - The gaps between reserved tracks (0.224 um on M7, 0.288 um on M6) admit only minimum-width
        straps. At an assumed pitch the bitmap's M7 segments alone drop 10 of 14 mV.
@@ -97,7 +103,7 @@ Serious findings
      - M6 and M7 straps under every M8 strap with stacked vias, and an M8 pitch of at most 6.3 um
        over the macros.
      - Static IR drop with the stated macro powers, and the rule report showing no strap on a
-       reserved track.
+       reserved track (not yet run on a routed database).
 
 Second review
 -------------
@@ -118,8 +124,9 @@ Second review
      - high
      - A result-producing read issues only when the queued results plus those in flight leave a
        free entry. Configuration reads follow the same rule.
-     - RTL assertion that no result reaches a full result queue, under the testbench workload
-       and hazard runs.
+     - Directed bank unit test (picks held behind two status writes), which fails on a copy
+       whose issue rule ignores results in flight, and an RTL assertion that no result reaches a
+       full result queue.
    * - R2-2
      - One bank reads row A (a status write), row B and row A again (a pick) in cycles 0, 1 and
        2. In cycle 4 the loop register and the pending write both hold B, and A's new value
@@ -127,22 +134,25 @@ Second review
      - high
      - The row written in the previous cycle is kept one more cycle as a third forwarding source,
        the newest match first. The write is at t+3.
-     - Bank unit test with exactly this sequence, and an RTL assertion that the row fed to the
-       loop equals the row last written to that address.
+     - Directed bank unit test with exactly this sequence, which fails on a copy without the
+       third source, and an RTL assertion that the row fed to the loop equals the row last
+       written to that address.
    * - R2-3
      - ``rst_fab_n`` is pulsed alone in mid-packet. The framing state returns to "outside a
        packet" and the sender's remaining packet words are taken as status messages.
      - high
      - After a fabric reset the receiver drops words up to and including the first end tag, or up
        to a start tag. A sender sends one end-tagged word before status traffic after a reset.
-     - Testbench reset run with the reset in mid-packet.
+     - Testbench run ``config`` (``rst_fab_n`` in mid-packet, the sender then finishing the old
+       packet) and the receiver unit test.
    * - R2-4
      - ``stat_ready`` is low for three cycles while the sender holds a packet data word. A receiver
        that follows every ``stat_valid`` counts the held word as lost and drops a good packet.
      - medium
      - A transfer is valid and ready both high. The sender holds a stalled word, framing and CRC
        advance only on transfers, and ``stat_ready`` falls before the FIFO can overflow.
-     - Testbench configuration run with stalls during a packet.
+     - Testbench run ``config``: a good packet whose words are held against ``stat_ready`` low
+       under a one-bank status load is applied.
    * - R2-5
      - ``rst_core_n`` is asserted alone. The core enters reset first and only then asks the fabric
        side to stop, so about three words are accepted while the logic behind the port is in
@@ -150,7 +160,8 @@ Second review
      - medium
      - The core raises its request first and enters reset only after the fabric side has lowered
        ``stat_ready`` and acknowledged. The minimum reset length includes this round trip.
-     - Testbench core reset runs (no word accepted after ``stat_ready`` falls until init ends).
+     - Testbench run ``reset_core`` and the crossing unit test (no word accepted while the logic
+       behind the port is in reset).
 
 Lesser findings
 ---------------

@@ -1,4 +1,4 @@
-# Clock trees of fosston_vcs: a placed clk_core trunk, tree leaves by the tree builder
+# Clock trees of fosston_vcs: a placed clk_core trunk, leaves by the tree builder
 source flow/setup.tcl
 load_stage $build_dir/4_place.odb
 source $build_dir/rule_set.tcl
@@ -13,9 +13,10 @@ set height [expr {[$die yMax] / double($dbu)}]
 set notch_x [expr {(1.0 - $notch_width_share) * $width}]
 set notch_y [expr {(1.0 - $notch_height_share) * $height}]
 set trunk_buffer BUFx12f_ASAP7_75t_L
+set root_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_buffer BUFx4f_ASAP7_75t_L
 
-# Macro clock pins leave the tree builder's view. They are hung on an early tap after the
-# tree, about one leaf tree ahead of the registers that drive their inputs, for macro hold.
+# Macro clock pins leave the tree builder's view and come back on an early tap
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -23,16 +24,15 @@ foreach inst [$block getInsts] {
         if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
+        if {[$net getName] ni {clk_core clk_fab}} { error "macro clock [$inst getName] on [$net getName]" }
         lappend macro_clocks [list $iterm [$net getName]]
         $iterm disconnect
     }
 }
 
-# Trunk: a root buffer by the clk_core pin at the notch's inner corner, driving three
-# taps along the middle band and into the southeast arm
-proc add_buffer {name x y} {
-    global block dbu trunk_buffer
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] $name]
+proc add_buffer {master name x y} {
+    global block dbu
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${name}_out]
@@ -40,34 +40,53 @@ proc add_buffer {name x y} {
     [$inst findITerm Y] connect $net
     return $inst
 }
-set core_net [$block findNet clk_core]
-set root [add_buffer clk_core_trunk_root [expr {$notch_x + 2.0}] [expr {$notch_y - 3.0}]]
-[$root findITerm A] connect $core_net
-set trunk_net [[$root findITerm Y] getNet]
-set taps [dict create \
-    west_far [list [expr {0.15 * $width}] [expr {0.5 * $height}]] \
-    west_near [list [expr {0.42 * $width}] [expr {0.5 * $height}]] \
-    arm [list [expr {0.80 * $width}] [expr {0.25 * $height}]]]
-set tap_nets {}
-dict for {name point} $taps {
-    set tap [add_buffer clk_core_trunk_$name {*}$point]
-    [$tap findITerm A] connect $trunk_net
-    dict set tap_nets $name [[$tap findITerm Y] getNet]
+
+# Trunk regions: the west part in four quarters, the arm in two halves, so that no tap
+# carries more than about a quarter of the registers
+proc trunk_region {x y} {
+    global width height notch_x
+    if {$x >= $notch_x} {
+        return [expr {$x < ($notch_x + $width) / 2.0 ? "arm_west" : "arm_east"}]
+    }
+    set side [expr {$y >= $height / 2.0 ? "north" : "south"}]
+    return [expr {$x < 0.45 * $notch_x ? "west_$side" : "centre_$side"}]
 }
 
-# Each clk_core sink moves to the tap of its region
-set moved 0
+set core_net [$block findNet clk_core]
+set region_sinks [dict create]
 foreach iterm [$core_net getITerms] {
-    set inst [$iterm getInst]
-    if {$inst eq $root} continue
-    lassign [$inst getLocation] x y
-    set x [expr {$x / double($dbu)}]
-    if {$x >= $notch_x} { set region arm } elseif {$x < 0.3 * $width} { set region west_far } else { set region west_near }
-    $iterm disconnect
-    $iterm connect [dict get $tap_nets $region]
-    incr moved
+    if {[$iterm isOutputSignal] || [$iterm getInst] eq "NULL"} continue
+    lassign [$iterm getAvgXY] found x y
+    set region [trunk_region [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    dict lappend region_sinks $region [list $iterm $x $y]
 }
-puts "clock trunk: $moved sinks on [dict size $tap_nets] taps"
+
+# Root by the clk_core pin at the notch's inner corner; each tap at its region's centroid
+set root [add_buffer $root_buffer clk_core_trunk_root [expr {$notch_x + 1.0}] [expr {$notch_y - 2.0}]]
+[$root findITerm A] connect $core_net
+set trunk_net [[$root findITerm Y] getNet]
+set tap_nets [dict create]
+dict for {region sinks} $region_sinks {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $sinks {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    set count [llength $sinks]
+    set tap [add_buffer $trunk_buffer clk_core_trunk_$region \
+        [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+    [$tap findITerm A] connect $trunk_net
+    set tap_net [[$tap findITerm Y] getNet]
+    dict set tap_nets $region $tap_net
+    foreach sink $sinks {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+    puts "clock trunk: tap $region with $count sinks"
+}
+detailed_placement
 
 # Leaves under the taps, the gated nets and clk_fab
 set leaf_nets [dict values $tap_nets]
@@ -78,73 +97,174 @@ foreach inst [$block getInsts] {
 set leaf_names {}
 foreach net $leaf_nets { lappend leaf_names [$net getName] }
 clock_tree_synthesis -clk_nets [join $leaf_names " "] -root_buf $trunk_buffer -buf_list $trunk_buffer \
-    -sink_clustering_enable
+    -sink_clustering_enable -balance_levels
+write_db $build_dir/5_clock_tree.odb
 
-# Macro clock pins go one buffer level above the leaves that clock the nearest register
-# of their own branch, about 40 ps ahead of the registers that drive the macro inputs
-proc clock_source {iterm} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} { return "" }
-        set driver ""
-        foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver [$candidate getInst] } }
-        if {$driver eq ""} { return $net }
-        if {![regexp {^(BUF|CKBUF|HB)} [[$driver getMaster] getName]] || [string match clk_core_trunk_* [$driver getName]]} { return $driver }
-        set iterm [$driver findITerm A]
-    }
-    return ""
-}
-set branch_flops {}
-foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
-    dict lappend branch_flops [clock_source [$inst findITerm CLK]] $inst
-}
-foreach entry $macro_clocks {
-    lassign $entry iterm net_name
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] mx my
-    if {$net_name eq "clk_core"} {
-        set x [expr {$mx / double($dbu)}]
-        if {$x >= $notch_x} { set region arm } elseif {$x < 0.3 * $width} { set region west_far } else { set region west_near }
-        set branch_net [dict get $tap_nets $region]
-        set source [$block findInst clk_core_trunk_$region]
-    } else {
-        set branch_net [$block findNet $net_name]
-        set source ""
-        foreach candidate [$branch_net getITerms] { if {[$candidate isOutputSignal]} { set source [$candidate getInst] } }
-        if {$source eq ""} { set source $branch_net }
-    }
-    set target $branch_net
-    if {[dict exists $branch_flops $source]} {
-        set nearest ""
-        set best 0
-        foreach flop [dict get $branch_flops $source] {
-            lassign [$flop getLocation] fx fy
-            set distance [expr {abs($fx - $mx) + abs($fy - $my)}]
-            if {$nearest eq "" || $distance < $best} { set nearest $flop; set best $distance }
-        }
-        set leaf_net [[$nearest findITerm CLK] getNet]
-        foreach candidate [$leaf_net getITerms] {
-            if {[$candidate isOutputSignal] && [regexp {^(BUF|CKBUF)} [[[$candidate getInst] getMaster] getName]]} {
-                set target [[[$candidate getInst] findITerm A] getNet]
-            }
-        }
-    }
-    $iterm connect $target
-    puts "macro clock: [$inst getName]/[[$iterm getMTerm] getName] on [$target getName]"
-}
-
-# Propagated clocks, port budgets against the built tree, then repair
 set ::clock_tree_built 1
-read_flow_sdc
+read_func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Clock path of a register: its tap (none for clk_fab), the free-running nets between the
+# register and the tap or the clock port, and its branch point. The branch point is the
+# nearest clock gate above the register, or else the buffer that hangs on the tap.
+proc clock_path {iterm} {
+    set nets {}
+    set gate ""
+    set below_tap ""
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} break
+        lappend nets $net
+        set driver ""
+        foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver [$candidate getInst] } }
+        if {$driver eq "" || [string match clk_core_trunk_* [$driver getName]]} {
+            set branch [expr {$gate ne "" ? $gate : $below_tap}]
+            return [list $driver $nets $branch]
+        }
+        set below_tap $iterm
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            set nets {}
+            if {$gate eq ""} { set gate [$driver findITerm CLK] }
+            set iterm [$driver findITerm CLK]
+        } else {
+            set iterm [$driver findITerm A]
+        }
+    }
+    return [list "" $nets ""]
+}
+
+set branch_registers [dict create]
+set domain_nets [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    lassign [clock_path [$inst findITerm CLK]] driver nets branch
+    set domain [expr {$driver eq "" ? "clk_fab" : "clk_core"}]
+    if {$driver ne "" && $branch ne ""} {
+        dict lappend branch_registers "[[$branch getInst] getName]/[[$branch getMTerm] getName]" [$inst getName]/CLK
+    }
+    foreach net $nets { dict set domain_nets $domain [$net getName] 1 }
+}
+
+proc latest_arrival {pins} {
+    set latest 0.0
+    foreach pin $pins { set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max_rise])}] }
+    return $latest
+}
+
+# Branch balancing. The tree builder balances each tap's leaves, but the registers behind a
+# clock gate come out 50 to 80 ps after the free-running ones, and a small tap comes out
+# early. A branch point whose registers see the clock more than 20 ps before the target gets
+# delay buffers ahead of it. One BUFx4 adds about 30 ps at the slow corner, and more once its
+# wires are estimated, so the target sits 15 ps under the latest branch to hold the insertion
+# delay.
+set delay_buffer BUFx4_ASAP7_75t_L
+set branch_latest [dict create]
+dict for {branch pins} $branch_registers { dict set branch_latest $branch [latest_arrival $pins] }
+set target [expr {[tcl::mathfunc::max {*}[dict values $branch_latest]] - 15.0}]
+set delay_buffers 0
+set index 0
+dict for {branch pins} $branch_registers {
+    incr index
+    set pin_name [file tail $branch]
+    set inst [$block findInst [file dirname $branch]]
+    lassign [[$inst findITerm $pin_name] getAvgXY] found branch_x branch_y
+    for {set step 1} {$step <= 6} {incr step} {
+        if {$target - [latest_arrival $pins] <= 20.0} break
+        insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $branch] \
+            -location [list [expr {$branch_x / double($dbu) - 1.0 * $step}] [expr {$branch_y / double($dbu)}]] \
+            -buffer_name clock_delay_${index}_$step -net_name clock_delay_${index}_${step}_out
+        [[$inst findITerm $pin_name] getNet] setSigType CLOCK
+        incr delay_buffers
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "branch balance: %d branches, %d delay buffers, target %.1f ps" \
+    [dict size $branch_registers] $delay_buffers $target]
+
+# Early macro taps: each macro clock pin gets its own buffer, fed from the free-running clock
+# net that brings the pin about 40 ps ahead of the registers that drive the macro's inputs.
+# The buffer keeps the macro pin off the trunk nets, which must stay on M6 and M7.
+set macro_lead 40.0
+set domain_registers [dict create]
+foreach clock {clk_core clk_fab} {
+    foreach pin [all_registers -clock $clock -clock_pins] { dict set domain_registers $clock [get_full_name $pin] 1 }
+}
+proc macro_source {domain goal pin_x pin_y buffer_delay} {
+    global block dbu domain_nets
+    set best ""
+    set best_cost 0.0
+    foreach name [dict keys [dict get $domain_nets $domain]] {
+        set net [$block findNet $name]
+        set driver ""
+        foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
+        if {$driver eq ""} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set distance [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu)}]
+        set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+        set cost [expr {abs($arrival + $buffer_delay - $goal) + 0.05 * $distance}]
+        if {$best eq "" || $cost < $best_cost} { set best $net; set best_cost $cost; set best_arrival $arrival }
+    }
+    return [list $best $best_arrival]
+}
+set macro_taps {}
+foreach entry $macro_clocks {
+    lassign $entry iterm domain
+    set inst [$iterm getInst]
+    set pin_name [[$iterm getMTerm] getName]
+    set inputs [get_pins -quiet [$inst getName]/* -filter "direction == input"]
+    set launch {}
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[dict exists $domain_registers $domain [get_full_name $start]]} { lappend launch $start }
+    }
+    if {[llength $launch] == 0} { error "no $domain registers drive [$inst getName]" }
+    set mean 0.0
+    foreach pin $launch { set mean [expr {$mean + [get_property $pin arrival_max_rise]}] }
+    set mean [expr {$mean / [llength $launch]}]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set buffer [add_buffer $macro_clock_buffer [$inst getName]_${pin_name}_clock \
+        [expr {$pin_x / double($dbu) - 2.0}] [expr {$pin_y / double($dbu)}]]
+    $iterm connect [[$buffer findITerm Y] getNet]
+    lappend macro_taps [list $inst $pin_name $buffer $domain $mean $pin_x $pin_y 25.0 "" 0.0]
+}
+
+# The second pass picks again with the buffer delay that the first one measured
+for {set pass 0} {$pass < 2} {incr pass} {
+    set picked {}
+    foreach tap $macro_taps {
+        lassign $tap inst pin_name buffer domain mean pin_x pin_y buffer_delay
+        lassign [macro_source $domain [expr {$mean - $macro_lead}] $pin_x $pin_y $buffer_delay] source source_arrival
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $source
+        lappend picked [list $inst $pin_name $buffer $domain $mean $pin_x $pin_y $buffer_delay $source $source_arrival]
+    }
+    estimate_parasitics -placement
+    set macro_taps {}
+    foreach tap $picked {
+        lassign $tap inst pin_name buffer domain mean pin_x pin_y buffer_delay source source_arrival
+        set arrival [get_property [get_pins [$inst getName]/$pin_name] arrival_max_rise]
+        lappend macro_taps [list $inst $pin_name $buffer $domain $mean $pin_x $pin_y \
+            [expr {$arrival - $source_arrival}] $source $source_arrival]
+        if {$pass == 1} {
+            puts [format "macro clock: %s/%s from %s at %.1f ps, launch registers at %.1f ps" \
+                [$inst getName] $pin_name [$source getName] $arrival $mean]
+        }
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Electrical repair and setup at the slow corner
 repair_design
-read_func_sdc
 repair_timing -setup -repair_tns 100
 
-# Hold at the fast corner with the scan paths in view, then functional setup again
+# Hold at both corners: functional paths first, then the scan paths into SI with the test
+# pins free, so that registers behind the clock gates are timed too. Hold at the SE pins is
+# left out here because both sign-off modes hold scan_en by case analysis.
+repair_timing -hold -hold_margin 5
 read_flow_sdc
+set_false_path -hold -to [get_pins */SE]
 repair_timing -hold -hold_margin 5
 read_func_sdc
 repair_timing -setup -repair_tns 100
@@ -152,7 +272,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+estimate_parasitics -placement
 report_clock_skew -digits 1 > $report_dir/5_clock_skew.txt
-catch {report_clock_latency -digits 1 > $report_dir/5_clock_latency.txt}
 report_stage 5_clock
 write_db $build_dir/5_clock.odb

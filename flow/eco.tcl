@@ -1,13 +1,43 @@
-# ECO round on the final database: edits from ECO_TCL, or timing repair when none is given
+# ECO round on the routed database: timing repair on extracted parasitics, or the edits in ECO_TCL
 source flow/setup.tcl
-load_stage $build_dir/7_final.odb
+load_stage $build_dir/6_route.odb
 source $build_dir/rule_set.tcl
 set ::clock_tree_built 1
 read_func_sdc
 set_propagated_clock [all_clocks]
-read_spef $build_dir/7_final.spef
+read_spef -corner slow $build_dir/6_route.spef
+read_spef -corner fast $build_dir/6_route.spef
 set_flow_dont_use
 set block [ord::get_db_block]
+
+# Violations left by routing: setup at the slow corner, hold at either corner, DRC markers
+proc worst_slack {side} {
+    set worst 1e9
+    foreach corner {slow fast} {
+        foreach path_end [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+            set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
+        }
+    }
+    return $worst
+}
+set setup_slack [worst_slack max]
+set hold_slack [worst_slack min]
+read_flow_sdc
+set_false_path -hold -to [get_pins */SE]
+set scan_hold_slack [worst_slack min]
+read_func_sdc
+set drc_markers 0
+if {[file exists $report_dir/6_route_drc.rpt]} {
+    set drc_markers [regexp -all -line {^violation type} [exec cat $report_dir/6_route_drc.rpt]]
+}
+puts [format "eco: setup %.1f ps, hold %.1f ps, scan hold %.1f ps, %d DRC markers" \
+    $setup_slack $hold_slack $scan_hold_slack $drc_markers]
+
+# With nothing to repair, the routed database passes on unchanged
+if {![info exists ::env(ECO_TCL)] && $setup_slack >= 0 && $hold_slack >= 0 && $scan_hold_slack >= 0} {
+    write_db $build_dir/6_eco.odb
+    exit
+}
 
 # Unchanged cells are locked so that only new and resized cells move
 remove_fillers
@@ -21,7 +51,9 @@ if {[info exists ::env(ECO_TCL)]} {
     source $::env(ECO_TCL)
 } else {
     repair_timing -setup -repair_tns 100
+    repair_timing -hold -hold_margin 5
     read_flow_sdc
+    set_false_path -hold -to [get_pins */SE]
     repair_timing -hold -hold_margin 5
     read_func_sdc
 }
@@ -35,8 +67,8 @@ foreach net [$block getNets] {
     if {[$net isWireAltered] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $report_dir/eco_route_drc.rpt -verbose 1
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+set fill_masters {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL}
+filler_placement $fill_masters
 global_connect
-report_stage eco
-write_db $build_dir/eco.odb
+detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
+write_db $build_dir/6_eco.odb

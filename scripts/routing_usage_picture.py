@@ -41,5 +41,6 @@ frame.frame_color = 0x000000
 frame.dither_pattern = 1
 frame.width = 2
 view.insert_layer(view.end_layers(), frame)
+view.max_hier()
 view.zoom_fit()
 view.save_image(png_file, 1000, 520)

@@ -112,10 +112,13 @@ def wire_shapes(wire):
         while path_iterator.getNextShape(path_shape):
             shape = path_shape.shape
             if shape.isVia():
-                for via_box in shape.getViaBoxes():
+                via = shape.getTechVia() or shape.getVia()
+                x, y = shape.getViaXY()
+                for via_box in via.getBoxes():
                     layer = via_box.getTechLayer()
                     if layer is not None and layer.getType() == "ROUTING":
-                        yield "via", layer.getName(), via_box.xMin(), via_box.yMin(), via_box.xMax(), via_box.yMax()
+                        yield ("via", layer.getName(), x + via_box.xMin(), y + via_box.yMin(),
+                               x + via_box.xMax(), y + via_box.yMax())
             else:
                 yield "wire", shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
 
@@ -208,6 +211,14 @@ checks = [
 ]
 lines = [
     f"Rule report of {os.path.basename(odb_path)}",
+    "",
+    "Every fourth M7 track and every fifth M6 track, counted from the die origin, stay clear for",
+    "chip routes. Each wire segment and via landing on M6 or M7 is tested against the rule set's",
+    "blockage on those tracks, and supply straps are tested too. Clock nets that drive no",
+    "register or macro clock pin form the trunk, from the clock pin to the last-level drivers, and",
+    "route on M6 and M7 only. Below M6 they may only climb to a cell pin through a via stack, so",
+    "a trunk segment below M6 longer than 1 um counts. Scan flops and cells with five or more",
+    "signal pins keep one free site (fill aside) on each side in their row.",
     "",
     f"Routed signal and clock nets: {routed_nets}. Clock trunk nets (driving no register or macro): {trunk_nets}.",
     f"Reserved tracks: {len(reserved['M7'][1])} on M7, {len(reserved['M6'][1])} on M6. Padded cells: {padded_cells}.",

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/fosston_vcs/1_synth.v"
-odb = "build/fosston_vcs/6_final.odb"
-gds = "build/fosston_vcs/6_final.gds"
+odb = "build/fosston_vcs/7_final.odb"
+gds = "build/fosston_vcs/7_final.gds"
 
 [[mode]]
 name = "func"
@@ -30,3 +30,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains are stitched after placement"
+
+# Clock-domain crossings, as the specification's Clocks and Resets sections give them
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ack", "core_ready", "drop_count_gray", "u_credit_out.u_credit_fifo.rd_bin_q[4]", "u_credit_out.u_credit_fifo.rd_gray_q", "u_credit_out.u_credit_fifo.u_sync_wr_gray.d", "u_status_fifo.fetch_bin_q[6]", "u_status_fifo.fetch_gray_q", "u_status_fifo.u_sync_wr_gray.d"]
+reason = "FIFO Gray pointers, the Gray-coded drop count and the reset handshake levels, each through a two-stage synchronizer; synthesis merged each pointer's Gray MSB with the binary MSB (rd_bin_q[4], fetch_bin_q[6])"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fab_n"]
+to = ["u_reset_fab.u_reset_sync.stage1_q"]
+reason = "asynchronous reset pin into the two-stage reset synchronizer of clk_fab"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_core.u_reset_sync.stage1_q"]
+reason = "asynchronous reset pin into the two-stage reset synchronizer of clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_request", "fab_ack", "fab_request"]
+reason = "reset handshake requests and acknowledge between the domains, each through a two-stage synchronizer into the other domain's reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_credit_out.u_credit_fifo.storage"]
+to = ["crd_data"]
+reason = "credit FIFO words written on clk_core and read on clk_fab only once the synchronized write pointer shows them"
+
+# Reserved link bits, as the interface specification's Status link and Credit link sections give them
+[[allow]]
+what = "constant_output"
+names = ["crd_data[48]", "crd_data[49]", "crd_data[50]", "crd_data[51]", "crd_data[52]", "crd_data[53]", "crd_data[54]", "crd_data[55]", "crd_data[56]", "crd_data[57]", "crd_data[58]", "crd_data[59]", "crd_data[60]", "crd_data[61]"]
+reason = "credit-link bits [61:48] are 0 in both message types (credit and read response)"
+
+[[allow]]
+what = "unread_input"
+names = ["stat_data[62]", "stat_data[63]"]
+reason = "status-link bits [63:62] are reserved and ignored; the FIFO entry tag takes their place"
