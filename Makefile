@@ -214,3 +214,15 @@ xcheck-bad:
 	    > $(DFT_DIR)/tests/xcheck_lost_reset.log 2>&1; then echo "xcheck passed a pointer without reset"; exit 1; fi
 	grep -m 1 "^FAIL .* crd_valid x" $(DFT_DIR)/tests/xcheck_lost_reset.log
 	@echo "xcheck rejects a register without reset as expected"
+
+# The whole sign-off: the block from a clean build to GDS, the sign-off command and the
+# project's own checks; it runs for hours, outside CI, and each part runs even when one fails
+.PHONY: signoff
+signoff: $(BUILD_DIR)/7_final.gds
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/full || status=1; \
+	$(MAKE) layout-checks || status=1; \
+	$(MAKE) layout-checks-bad || status=1; \
+	$(MAKE) scan-shift SCAN_ODB=$(FINAL).odb || status=1; \
+	$(MAKE) xcheck || status=1; \
+	exit $$status

@@ -94,8 +94,8 @@ Serious findings
      - medium
      - Macro clock pins on a tap about 40 ps early, and room in the area budget for two hold
        buffers a macro input.
-     - FF hold after the clock tree, with the hold-buffer count in the run record (not yet
-       recorded).
+     - FF hold after the clock tree, with the hold-buffer count in the run record (runs C2 and
+       R1: 1,664 hold buffers at the tree and 143 at global route, FF hold met by 2.8 ps).
    * - DR-10
      - The gaps between reserved tracks (0.224 um on M7, 0.288 um on M6) admit only minimum-width
        straps. At an assumed pitch the bitmap's M7 segments alone drop 10 of 14 mV.
@@ -103,7 +103,8 @@ Serious findings
      - M6 and M7 straps under every M8 strap with stacked vias, and an M8 pitch of at most 6.3 um
        over the macros.
      - Static IR drop with the stated macro powers, and the rule report showing no strap on a
-       reserved track (not yet run on a routed database).
+       reserved track (run R1: no strap on a reserved track, but a drop of 4.6% on VDD and 4.9% on
+       VSS against 2%, which stays open).
 
 Second review
 -------------

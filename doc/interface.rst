@@ -175,7 +175,7 @@ Address           Name            Access  Reset    Content
 0x0044            ``PKT_FOREIGN`` RO      0        packets dropped for a foreign header
 0x0045            ``RX_DROP``     RO      0        status link words dropped (stray ends and
                                                    words before resynchronization), 16 bits
-0x0046            ``CREDIT_CNT``  RO      0        credit messages written to the credit FIFO
+0x0046            ``CREDIT_CNT``  RO      0        credit messages (not responses) written to the FIFO
 0x0047            ``PICK_CNT``    RO      0        picks started by the scheduler
 0x0048            ``RMW_CNT``     RO      0        read-modify-writes done by all flow-state banks
 0x2000 + voq      ``FLOW``        RW      0x0      read: [15:14] status, [13:10] weight,
@@ -226,7 +226,8 @@ otherwise                                   the pointer moves to the next source
 The deficit never exceeds 15 + 512 = 527, inside its 10 bits. A fast VOQ of weight 3 therefore
 sends eight credits in a row, and a slow VOQ of weight 0 sends
 one credit every second visit. After reset every weight is 0, so every active VOQ earns credits
-without any configuration.
+without any configuration. Reset also sets every source pointer to 0, the WRR turn of every
+port to class 5 with a count of 0, and the port round robin to port 0.
 
 Ordering and conflicts
 ----------------------

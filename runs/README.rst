@@ -14,6 +14,13 @@ P1    bae927c, 0f22244    placement  met / met        0           -7.9 / -13.9  
       depth 4
 P2    bae927c, 0f22244    placement  +33.1 / +140.3   0           -6.1 / -14.5   n/a       n/a    44,978     5,501 (floorplan)
       depth 8
+C1    bae927c RTL         clock      +7.5 / +85.3     0           +4.4 / +5.1    n/a       n/a    50,036     not recorded
+      (before WRR fix)
+C2    same                clock      +1.1 / +86.2     0           +4.7 / +5.1    n/a       n/a    48,196     not recorded
+G2    same                global     -1.4 / +61.2     -1.7        +5.0 / +8.7    0         n/a    48,370     not recorded
+                          route
+R1    same                GDS,       +22.8 / met      0           +2.8 / met     0         6      48,370     6,531 (sign-off)
+                          sign-off   (func, SS)                   (func, FF)
 ====  ==================  =========  ===============  ==========  =============  ========  =====  =========  ===================
 
 Hold before the clock tree is shown for reference only, since it is repaired after the tree.
@@ -22,3 +29,4 @@ Records
 -------
 
 * `Sizing the bank queue <p1_p2_sizing.rst>`_ (runs P1 and P2)
+* `First routed pass and whole sign-off <r1_first_signoff.rst>`_ (runs C1, C2, G2 and R1)
