@@ -14,6 +14,8 @@ P1    bae927c, 0f22244    placement  met / met        0           -7.9 / -13.9  
       depth 4
 P2    bae927c, 0f22244    placement  +33.1 / +140.3   0           -6.1 / -14.5   n/a       n/a    44,978     5,501 (floorplan)
       depth 8
+P3    27e0ba3 (CI)        placement  +46.3 / +128.5   0           -6.2 / -14.4   n/a       n/a    45,100     not recorded
+      depth 8, WRR fix
 C1    bae927c RTL         clock      +7.5 / +85.3     0           +4.4 / +5.1    n/a       n/a    50,036     not recorded
       (before WRR fix)
 C2    same                clock      +1.1 / +86.2     0           +4.7 / +5.1    n/a       n/a    48,196     not recorded

@@ -70,8 +70,3 @@ reason = "credit-link bits [61:48] are 0 in both message types (credit and read 
 what = "unread_input"
 names = ["stat_data[62]", "stat_data[63]"]
 reason = "status-link bits [63:62] are reserved and ignored; the FIFO entry tag takes their place"
-
-# The clock gate wraps the kit's ICG cell, whose latch timing the mutant simulation must keep
-[[mutants.keep]]
-module = "fvs_clock_gate"
-reason = "wraps the kit's clock-gate cell; its latch must open and close on the clock as the cell does"

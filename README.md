@@ -21,7 +21,7 @@ purple) fill the southeast arm.
 
 Bench figures come from `make ci` on commit 27e0ba3. Layout figures come from run R1, the first
 routed pass, built from the RTL of commit bae927c (before the WRR fix) with the flow of commit
-27e0ba3, and from run P2 for placement. The records are in `runs/`.
+27e0ba3, and from run P3, the placement that `make ci` built on commit 27e0ba3. The records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,8 +41,8 @@ routed pass, built from the RTL of commit bae927c (before the WRR fix) with the 
 | Credit throughput | 450 M/s | 622.4 M/s | bench `workload` |
 | 16 ports paced at port rate | 390.6 M/s | 390.4 M/s | bench `paced` |
 | Link rate at `BANK_QUEUE_DEPTH` 2, 4, 8 | 625 M/s | 625 M/s at each | `tb/depth_sweep.sh` |
-| Size | about 50,000 instances | 44,978 placed, 48,370 routed, at depth 8 | P2, R1 |
-| Starting utilization after the scan swap | 52% | 51.6% of the L | P2 |
+| Size | about 50,000 instances | 45,100 placed (P3), 48,370 routed (R1), at depth 8 | P3, R1 |
+| Starting utilization after the scan swap | 52% | 51.8% of the L | P3 |
 | Coverage | 90% of lines and branches | 99.1% and 98.7% | R1 sign-off |
 | Mutants | 26 of 30, 14 of 20 | cannot run yet | open |
 
@@ -93,7 +93,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the unit tests, `signoff run signoff/fosston_vcs.toml --only lock,design,bench,mutants`,
 and the flow through global placement with the floorplan check and `signoff run --early` on the
-placed database. It takes about 25 minutes on 8 threads. Other targets: `make synth`, `floorplan`,
+placed database. It took 21 minutes on 6 threads for commit 27e0ba3. Other targets: `make synth`, `floorplan`,
 `pdn`, `place`, `clock`, `route`, `finish`, `gds`, `check-floorplan`, and `make signoff`, which
 rebuilds the block from a clean checkout to GDS and runs the whole sign-off.
 
