@@ -9,9 +9,9 @@ weighted by status. Configuration arrives in band as CRC-checked packets on the 
 read responses return on the credit link. The block is one flat level, `fosston_vcs`, in ASAP7 on an
 L-shaped outline, with a 900 MHz core clock, a 625 MHz fabric clock and ten SRAM macros.
 
-![Placed Fosston-VCS](runs/placed_depth8.png)
+![Routed Fosston-VCS](runs/routed_r1.png)
 
-The placed block (run P2): the eight flow-state banks (dark) stand in two rows in the west part with
+The routed block (run R1): the eight flow-state banks (dark) stand in two rows in the west part with
 their engines (blue) in the shared channels, the bitmap and the status FIFO macro sit by the notch,
 the receiver (red) and status FIFO logic (pink) run along the notch's west-facing edge, the credit
 output (brown) lies under its south-facing edge, and the schedulers and configuration (greens and
