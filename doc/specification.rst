@@ -25,6 +25,13 @@ cycle, the flow scheduler reads that row of the bitmap and finds the next active
 VOQ's bank updates its deficit and decides whether a credit is due. Results are merged into a
 16-entry two-clock credit FIFO, which the fabric side drains onto the credit link.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 04bf6cc, and so is the outline given under Floorplan. A later RTL
+change needs a cause from a report, a review finding or a failing test, and its commit message
+names that cause.
+
 Units
 -----
 

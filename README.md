@@ -19,11 +19,11 @@ purple) fill the southeast arm.
 
 ## RTL freeze
 
-RTL freeze is not declared yet. The candidate is commit 04bf6cc, whose RTL passes every bench run,
-the coverage bars and the mutant bars. Its second pass (run R2) reached global routing with timing
-met and no overflow, and its detailed routing was still running when these figures were taken, so
-no routed database of this RTL has shown yet that no RTL cause is left. The outline is frozen at
-248.40 x 124.20 um with a notch of 99.36 x 62.10 um (30,851 um2 of box).
+The RTL is frozen at commit 04bf6cc, together with the outline of 248.40 x 124.20 um and its notch
+of 99.36 x 62.10 um (30,851 um2 of box). That RTL passes every bench run and meets the coverage and
+mutant bars, and neither the first routed pass nor the second pass up to global routing called
+for another RTL change. From here on an RTL change needs a cause from a report, a review finding
+or a failing test, named in its commit message.
 
 ## Targets and results
 
