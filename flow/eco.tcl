@@ -8,6 +8,10 @@ set_propagated_clock [all_clocks]
 read_spef -corner slow $build_dir/6_route.spef
 read_spef -corner fast $build_dir/6_route.spef
 set_flow_dont_use
+
+# The repairs size new buffers by the platform's wire values; the routed nets keep their
+# extracted parasitics
+set_parasitics
 set block [ord::get_db_block]
 
 # Violations left by routing: setup at the slow corner, hold at either corner, DRC markers
