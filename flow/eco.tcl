@@ -53,22 +53,64 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend locked $inst }
 }
 
+# The ECO repairs hold with a 2 ps guard, not the 5 ps of the earlier stages. Those stages
+# allow for the change from estimated to extracted wires, and here the wires are extracted
+# already. In run R3 the 5 ps guard put 104 buffers into the routed rows, and the router could
+# not finish around them (DRT-1231 on an untouched flop).
+set eco_hold_margin 2
 global_route -start_incremental
 if {[info exists ::env(ECO_TCL)]} {
     source $::env(ECO_TCL)
 } else {
     repair_timing -setup -repair_tns 100
-    repair_hold_both_modes
+    repair_timing -hold -hold_margin $eco_hold_margin
+    read_flow_sdc
+    set_false_path -hold -to [get_pins */SE]
+    repair_timing -hold -hold_margin $eco_hold_margin
+    unset_reset_exceptions
+    read_sdc constraints/shift.sdc
+    repair_timing -hold -hold_margin $eco_hold_margin
+    read_func_sdc
     repair_timing -setup -repair_tns 100
 }
 detailed_placement
 foreach inst $locked { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
 global_connect
 
-# Nets whose pins moved lose their wires and are routed again
+# New cells and their neighbours within 2 um, whose pin access the new cells can take. Clock
+# nets keep their wires.
+set was_locked [dict create]
+foreach inst $locked { dict set was_locked [$inst getName] 1 }
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $was_locked [$inst getName]]} { lappend new_cells $inst }
+}
+set dbu [$block getDefUnits]
+set reach [expr {round(2.0 * $dbu)}]
+set touched [dict create]
+foreach inst $new_cells {
+    set box [$inst getBBox]
+    set x_min [expr {[$box xMin] - $reach}]
+    set x_max [expr {[$box xMax] + $reach}]
+    set y_min [expr {[$box yMin] - $reach}]
+    set y_max [expr {[$box yMax] + $reach}]
+    foreach neighbour [$block getInsts] {
+        if {[[$neighbour getMaster] isBlock]} continue
+        set other [$neighbour getBBox]
+        if {[$other xMax] < $x_min || [$other xMin] > $x_max || [$other yMax] < $y_min || [$other yMin] > $y_max} continue
+        foreach iterm [$neighbour getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} { dict set touched [$net getName] $net }
+        }
+    }
+}
+puts "eco: [llength $new_cells] new cells, [dict size $touched] nets around them routed again"
+
+# Those nets, and the nets whose pins moved, lose their wires and are routed again
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net isWireAltered] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {[$net getWire] eq "NULL"} continue
+    if {[$net isWireAltered] || [dict exists $touched [$net getName]]} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
 set fill_masters {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL}

@@ -131,3 +131,10 @@ views-readback-bad: $(VIEWS_LEF) $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_REFERENCE
 	    echo "readback_liberty passed a missing model"; exit 1; fi
 	grep "^FAIL readback_liberty: cannot read" $(VIEWS_CASES)/missing_lib.log
 	@echo "the readbacks reject bad views as expected"
+
+# The abstract and the timing models are committed under views/. This target copies the
+# rebuilt ones there, and each whole sign-off run holds the committed files equal to a rebuild.
+.PHONY: views-commit
+views-commit: $(VIEWS_LEF) $(VIEWS_LIBS)
+	mkdir -p views
+	cp $(VIEWS_LEF) $(VIEWS_LIBS) views/
