@@ -23,6 +23,8 @@ G2    same                global     -1.4 / +61.2     -1.7        +5.0 / +8.7   
                           route
 R1    same                GDS,       +22.8 / met      0           +2.8 / met     0         6      48,370     6,531 (sign-off)
                           sign-off   (func, SS)                   (func, FF)
+R3a   04bf6cc RTL,        GDS,       +18.2 / +61.5    0           -1.2 / met     0         0      48,353     6,565 (sign-off)
+      fe370f8 flow        sign-off   (func, SS)                   (func, FF)
 ====  ==================  =========  ===============  ==========  =============  ========  =====  =========  ===================
 
 Hold before the clock tree is shown for reference only, since it is repaired after the tree.
@@ -53,6 +55,15 @@ I3    R2's placement       grid          VDD 1.48%, VSS 1.04% with bundles over 
 G5    R2's placement       global route  bundles over the macros: setup -0.4 / +43.6 ps (one endpoint),
                                          hold +4.9 / +5.2 ps, no overflow after 13 extra iterations,
                                          no trunk rule dropped, every trunk net on M6 and M7
+R3    55fa2b1, clean       detailed      placement, tree and global route as G5; detailed routing 0
+      build                route, ECO    markers after 5 passes (2 h 6 min on 8 threads); ECO stopped
+                                         on RSZ-0089, then (fe370f8, 104 buffers) on DRT-1231
+R3a   fe370f8, R3's        GDS,          SIGNOFF FAIL: setup +18.2 / +61.5 ps (SS), hold -1.2 ps on 4
+      routed database      sign-off      scan inputs (FF), drop 1.12% / 1.00%, DRC 0, 0 slew misses,
+                                         48,353 instances, 6,565 um2 of cells; 1,191 trunk segments
+                                         below M6
+E1    961d267, R3's        ECO           17 buffers with a 2 ps guard, 1,620 nets routed again; 3,205
+      routed database                    markers after the first pass, 298 of them M1 spacing as in R3
 ====  ===================  ============  ==============================================================
 
 Records
@@ -61,3 +72,4 @@ Records
 * `Sizing the bank queue <p1_p2_sizing.rst>`_ (runs P1 and P2)
 * `First routed pass and whole sign-off <r1_first_signoff.rst>`_ (runs C1, C2, G2 and R1)
 * `Second pass <r2_second_pass.rst>`_ (runs C3 to G5)
+* `Third pass and its sign-off <r3_third_pass.rst>`_ (runs R3, R3a and E1)
