@@ -152,14 +152,11 @@ from its own grid, by M9 straps over them or by vias from above, along their len
 their ends, because M9 is thin.
 
 The static drop limit is 2% of the supply on each rail, for the block fed at its M9 pins, with the
-macro powers of the Fosston-VCS specification, section Power grid. The only measured figure is
-the sign-off of the first routed pass (run R1, ``ir`` check): VDD 4.59% (32.2 mV, worst at the
-status FIFO macro) and VSS 4.86% (34.0 mV, worst at the bitmap macro). That is 2.3 and 2.4 times
-the 2% share, on the block alone, and the chip's own drop comes on top. The grid has since gained
-bundles of M6 and M7 wires over the macros, and OpenROAD's static analysis of the placed block
-gives 1.48% (VDD) and 1.04% (VSS) with them (run I3, an estimate that rests on the typical-only
-macro models and an assumed activity). The ``ir`` check of the next sign-off run on the rebuilt
-block renews the figure.
+macro powers of the Fosston-VCS specification, section Power grid. The sign-off of the routed
+block of the frozen RTL (run R3a, ``ir`` check, 78.9 mW on the bench workload) gives 1.12% on VDD
+(7.9 mV) and 1.00% on VSS (7.0 mV), so the block takes a little over half of the 2% and leaves
+0.9% of the supply to the chip's grid down to the block's M9 pins. The figure rests on the
+typical-only macro models and is an estimate.
 
 Reserved tracks
 ---------------
@@ -187,8 +184,8 @@ Scan and test
 
 The block has eight scan chains of SDFH flops. Chain 0 runs on ``clk_fab`` from ``scan_in[0]`` to
 ``scan_out[0]``, and chains 1 to 7 run on ``clk_core`` from ``scan_in[1:7]`` to ``scan_out[1:7]``.
-In the placement of run R2 chain 0 holds 314 flops and each ``clk_core`` chain 1,083 or 1,084; the
-scan report of each build gives the figures. SDFHx1 has only an inverted output, so each chain
+In the routed block of run R3a chain 0 holds 314 flops and each ``clk_core`` chain 1,083 or 1,084,
+and the scan shift simulation passes on all eight. The scan report of each build gives the figures. SDFHx1 has only an inverted output, so each chain
 inverts at every flop, and a pattern comes out inverted or not by the parity of the chain's length.
 Chains never mix the two clocks, so they need no lockup latches.
 
@@ -253,7 +250,10 @@ slow corner's clock-to-output, which hides hold misses at the chip.
 M5, on a model whose ``stat_valid`` setup arcs are 25 ps short (as a driver on the clock pin
 makes them), and on views that are not there.
 
-The views are committed under ``views/`` once the block is rebuilt and routed on the current RTL.
+On the routed block of run R3a the LEF read back with no difference (158 pins, 1,360 reserved
+tracks) and the SS model with every one of its 368 port checks within 1 ps (the worst 0.3 ps). The
+views are committed under ``views/`` by ``make views-commit`` once the ECO has given the final
+database.
 
 Known limits
 ------------
@@ -267,8 +267,8 @@ Known limits
 * The kit has one set of extraction rules, so the SS, TT and FF SPEF carry the same parasitics.
 * The LEF has no antenna data, so the chip's router cannot see the antenna ratio of the nets that
   cross the block's edge. ASAP7 has no antenna rules.
-* In run R1, shift-mode hold into the core reset synchronizer missed by up to 14.1 ps at FF, and
-  the static drop missed its limit (section Supply). Both are open items of the block's sign-off.
+* In run R3a, hold at FF missed by up to 1.2 ps on four scan inputs in both modes, and 1,191
+  clock trunk segments lay below M6. Both are open items of the block's sign-off.
 
 Pin table
 ---------
