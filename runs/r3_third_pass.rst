@@ -135,6 +135,13 @@ The workload gave 78.9 mW, 66.7 mW of it in the macros. Sign-off's static drop, 
 M9 pin shapes of each rail, is 1.12% (7.9 mV) on VDD and 1.00% (7.0 mV) on VSS, against 1.48% and
 1.04% from OpenROAD's analysis of the placed block (run I3) and 4.59% and 4.86% in run R1. The
 bundles over the macros hold, and the drop is under the 2% of the specification.
+The worst VDD drop sits at (138.4, 104.5) um, beside the status FIFO macro and north of its
+receiver logic, and the worst VSS drop at (124.7, 77.2) um, by the bitmap macro's clock buffer.
+The map below shows each 2 um tile's worst drop, VDD above VSS, from white to red at 7.9 mV
+(grey: no cell pin, the macros and the notch). It is drawn by ``scripts/drop_map.py`` from
+sign-off's ``ir`` output.
+
+.. image:: drop_r3a.png
 
 =================  ==============  ==============
 Figure             R1              R3a
