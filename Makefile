@@ -218,14 +218,17 @@ xcheck-bad:
 	@echo "xcheck rejects a register without reset as expected"
 
 # The whole sign-off: the block from a clean build to GDS, the sign-off command and the
-# project's own checks; it runs for hours, outside CI, and each part runs even when one fails
+# project's own checks; it runs for hours, outside CI, and each part runs even when one fails.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which the record check
+# then holds every later whole run to.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: $(BUILD_DIR)/7_final.gds
 	status=0; \
 	$(MAKE) views || status=1; \
 	$(MAKE) views-readback || status=1; \
 	$(MAKE) views-readback-bad || status=1; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff/full || status=1; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) layout-checks || status=1; \
 	$(MAKE) layout-checks-bad || status=1; \
 	$(MAKE) scan-shift SCAN_ODB=$(FINAL).odb || status=1; \
