@@ -153,9 +153,9 @@ their ends, because M9 is thin.
 
 The static drop limit is 2% of the supply on each rail, for the block fed at its M9 pins, with the
 macro powers of the Fosston-VCS specification, section Power grid. The sign-off of the routed
-block of the frozen RTL (run R4, ``ir`` check, 79.0 mW on the bench workload) gives 1.14% on VDD
-(8.0 mV) and 1.00% on VSS (7.0 mV), so the block takes a little over half of the 2% and leaves
-0.86% of the supply to the chip's grid down to the block's M9 pins. The figure rests on the
+block of the frozen RTL (run R5, ``ir`` check, 78.9 mW on the bench workload) gives 1.13% on VDD
+(7.9 mV) and 1.00% on VSS (7.0 mV), so the block takes a little over half of the 2% and leaves
+0.87% of the supply to the chip's grid down to the block's M9 pins. The figure rests on the
 typical-only macro models and is an estimate.
 
 Reserved tracks
@@ -184,7 +184,7 @@ Scan and test
 
 The block has eight scan chains of SDFH flops. Chain 0 runs on ``clk_fab`` from ``scan_in[0]`` to
 ``scan_out[0]``, and chains 1 to 7 run on ``clk_core`` from ``scan_in[1:7]`` to ``scan_out[1:7]``.
-In the routed block of run R4 chain 0 holds 314 flops and each ``clk_core`` chain 1,083 or 1,084,
+In the routed block of run R5 chain 0 holds 314 flops and each ``clk_core`` chain 1,083 or 1,084,
 and the scan shift simulation passes on all eight. The scan report of each build gives the figures. SDFHx1 has only an inverted output, so each chain
 inverts at every flop, and a pattern comes out inverted or not by the parity of the chain's length.
 Chains never mix the two clocks, so they need no lockup latches.
@@ -250,9 +250,9 @@ slow corner's clock-to-output, which hides hold misses at the chip.
 M5, on a model whose ``stat_valid`` setup arcs are 25 ps short (as a driver on the clock pin
 makes them), and on views that are not there.
 
-On the routed block of run R4 the LEF read back with no difference (158 pins, 1,360 reserved
+On the routed block of run R5 the LEF read back with no difference (158 pins, 1,360 reserved
 tracks) and the SS model with every one of its 368 port checks within 1 ps (the worst 0.32 ps).
-The LEF and the SS and FF models of R4 are committed under ``views/``, and every whole sign-off
+The LEF and the SS and FF models of R5 are committed under ``views/``, and every whole sign-off
 run holds them equal to the views that it rebuilds.
 
 Known limits
@@ -267,11 +267,12 @@ Known limits
 * The kit has one set of extraction rules, so the SS, TT and FF SPEF carry the same parasitics.
 * The LEF has no antenna data, so the chip's router cannot see the antenna ratio of the nets that
   cross the block's edge. ASAP7 has no antenna rules.
-* In run R4, 1,146 clock trunk segments lie below M6 outside pin access, most of them via stacks
-  that bend within about 0.5 um of a trunk pin, and the status FIFO's write clock leads its
-  launch registers by 19.1 ps, under the 30 ps that the specification accepts. Both are open
-  items of the block's sign-off. Hold in the block is met by 2.1 ps at FF, so a chip-level
-  analysis that reads hold inside the block a few ps worse can show misses there.
+* In run R5, 1,103 clock trunk segments lie below M6 outside pin access, most of them via stacks
+  that bend within about 0.5 um of a trunk pin. The rule report fails on them, and they stand as
+  an open item. They lie on the block's own trunk nets, away from the reserved tracks, which are
+  clear.
+* Hold in the block is met by 3.3 ps at FF (run R5), so a chip-level analysis that reads hold
+  inside the block a few ps worse can show misses there.
 
 Pin table
 ---------

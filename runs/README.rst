@@ -27,6 +27,8 @@ R3a   04bf6cc RTL,        GDS,       +18.2 / +61.5    0           -1.2 / met    
       fe370f8 flow        sign-off   (func, SS)                   (func, FF)
 R4a   04bf6cc RTL,        GDS,       +17.0 / +58.3    0           +2.1 / met     0         0      49,928     6,680 (sign-off)
       ce4af89 flow        sign-off   (func, SS)                   (func, FF)
+R5    04bf6cc RTL,        GDS,       +22.8 / +48.9    0           +3.3 / met     0         0      49,874     6,676 (sign-off)
+      c922b21 flow        sign-off   (func, SS)                   (func, FF)
 ====  ==================  =========  ===============  ==========  =============  ========  =====  =========  ===================
 
 Hold before the clock tree is shown for reference only, since it is repaired after the tree.
@@ -80,6 +82,10 @@ R4a   ce4af89 (checks      GDS,          SIGNOFF FAIL: 27 checks passed, ``slack
                                          segments below M6
 R4b   R4's build, config   sign-off      SIGNOFF FAIL on ``rtl`` alone (4,030 registers unproved, its
       of ce62341                         search most likely out of time beside R4a); 27 checks passed
+R5    c922b21, clean       GDS,          SIGNOFF PASS: 29 checks passed, figures recorded in
+      build; sign-off      sign-off      ``runs/signoff.csv``; setup +22.8 / +48.9 ps, hold +3.3 ps
+      from ef6c6cc                       (FF), every macro clock lead 41.5 to 70.9 ps; rule report:
+                                         1,103 trunk segments below M6
 T1    R3's global route,   detailed      trunk window baseline: 190 trunk segments below M6
       window               route
 T2    same                 detailed      trunk rule spacing at the default on M1 to M5: 195
@@ -88,6 +94,12 @@ T3    same                 detailed      no trunk rule in detailed routing: 163
                            route
 T4    same                 detailed      ``-via_access_layer M5``: 164, with 3,147 markers after the
                            route         first pass (T1: 831)
+T5    same                 detailed      trunk nets routed first and alone: 172, then 211 once the
+                           route         other nets were routed around them
+T6    same                 detailed      as T5 on a 0.19 um gcell grid with guides cut to each trunk
+                           route         pin: 155 alone, 203 after the other nets
+T7    same                 detailed      as T5 with the trunk wires marked FIXED: 211
+                           route
 ====  ===================  ============  ==============================================================
 
 Records
@@ -98,3 +110,4 @@ Records
 * `Second pass <r2_second_pass.rst>`_ (runs C3 to G5)
 * `Third pass and its sign-off <r3_third_pass.rst>`_ (runs R3, R3a and E1)
 * `Fourth pass and its sign-off <r4_fourth_pass.rst>`_ (runs G6, C5, C6, R4, R4a, R4b and T1 to T4)
+* `Fifth pass and its sign-off <r5_fifth_pass.rst>`_ (runs R5 and T5 to T7)

@@ -9,9 +9,9 @@ weighted by status. Configuration arrives in band as CRC-checked packets on the 
 read responses return on the credit link. The block is one flat level, `fosston_vcs`, in ASAP7 on an
 L-shaped outline, with a 900 MHz core clock, a 625 MHz fabric clock and ten SRAM macros.
 
-![Routed Fosston-VCS](runs/routed_r4.png)
+![Routed Fosston-VCS](runs/routed_r5.png)
 
-The routed block of the frozen RTL (run R4): the eight flow-state banks (dark) stand in two rows in the west part with
+The routed block of the frozen RTL (run R5): the eight flow-state banks (dark) stand in two rows in the west part with
 their engines (blue) in the shared channels, the bitmap and the status FIFO macro sit by the notch,
 the receiver (red) and status FIFO logic (pink) run along the notch's west-facing edge, the credit
 output (brown) lies under its south-facing edge, and the schedulers and configuration (greens and
@@ -27,26 +27,25 @@ or a failing test, named in its commit message.
 
 ## Targets and results
 
-The figures come from run R4, a clean build of the frozen RTL (commit 04bf6cc) from an empty build
-folder with the flow of commit ce4af89, and its whole sign-off R4a, which `make signoff` ran in the
-same build. Run R4b is `signoff run` again on R4's build with the sign-off configuration and
-pending list of commit ce62341, which drop the two pending rows for hold that R4a found nothing
-under. It wrote `runs/signoff.csv`, which is not committed. The record is `runs/r4_fourth_pass.rst`.
+The figures come from run R5, a clean build of the frozen RTL (commit 04bf6cc) from an empty build
+folder with the flow of commit c922b21, and its whole sign-off, which `make signoff
+SIGNOFF_FLAGS=--record` ran in the same build from commit ef6c6cc (c922b21 with the record row off
+the pending list and R5's own views committed). The record is `runs/r5_fifth_pass.rst`.
 
-| Target | Specification | Measured (R4) | Source |
+| Target | Specification | Measured (R5) | Source |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | 900 MHz, 33 ps uncertainty | met, +17.0 ps | sign-off `slack` |
-| Fabric clock, setup at SS | 625 MHz, 48 ps uncertainty | met, +58.3 ps | sign-off `slack` |
-| Hold at SS and FF, functional | 8 ps uncertainty | met, SS +8.5 ps, FF +2.1 ps | sign-off `slack` |
-| Hold in shift mode | 8 ps uncertainty | met, SS +8.5 ps, FF +2.1 ps | sign-off `slack` |
-| Status input, credit output, `crd_ready` budgets | 720, 640, 800 ps | met, port skew 28.7 ps | sign-off `sdc`, `clocks` |
-| Skew per domain | 80 ps | core 55.8 ps, fabric 15.2 ps | clock report |
-| Core insertion delay | 350 ps | 290.5 ps | clock report |
-| Macro clock leads | 30 to 100 ps (specification, Macro taps) | 43.4 to 71.4 ps on the 11 `clk_core` pins; 19.1 ps on the status FIFO's `clk_fab` write clock | clock report |
+| Core clock, setup at SS (0.63 V, 100 C) | 900 MHz, 33 ps uncertainty | met, +22.8 ps | sign-off `slack` |
+| Fabric clock, setup at SS | 625 MHz, 48 ps uncertainty | met, +48.9 ps | sign-off `slack` |
+| Hold at SS and FF, functional | 8 ps uncertainty | met, SS +8.5 ps, FF +3.3 ps | sign-off `slack` |
+| Hold in shift mode | 8 ps uncertainty | met, SS +8.5 ps, FF +3.3 ps | sign-off `slack` |
+| Status input, credit output, `crd_ready` budgets | 720, 640, 800 ps | met, port skew 28.0 ps | sign-off `sdc`, `clocks` |
+| Skew per domain | 80 ps | core 55.4 ps, fabric 14.8 ps | clock report |
+| Core insertion delay | 350 ps | 290.7 ps | clock report |
+| Macro clock leads | 30 to 100 ps (specification, Macro taps) | 43.0 to 70.9 ps on the 11 `clk_core` pins, 41.5 ps on the status FIFO's `clk_fab` write clock | clock report |
 | SLVT share of cells | at most 28% | 0.7% | cell report |
-| Static IR drop per rail | 2% | VDD 1.14%, VSS 1.00% | sign-off `ir` |
+| Static IR drop per rail | 2% | VDD 1.13%, VSS 1.00% | sign-off `ir` |
 | Reserved M6 and M7 tracks, padding | no signal wire, padding held | met | rule report |
-| Clock trunk on M6 and M7 only | no trunk below M6 | 1,146 segments below M6 | rule report |
+| Clock trunk on M6 and M7 only | no trunk below M6 | 1,103 segments below M6 (missed, listed) | rule report |
 | DRC | no class beyond a stock block's | 0 | sign-off `drc` |
 | LVS | clean | clean | sign-off `lvs` |
 | RTL against the final netlist | proved | every register proved or matched | sign-off `rtl` |
@@ -55,40 +54,34 @@ under. It wrote `runs/signoff.csv`, which is not committed. The record is `runs/
 | Credit throughput | 450 M/s | 622.4 M/s | bench `workload` |
 | 16 ports paced at port rate | 390.6 M/s | 390.4 M/s | bench `paced` |
 | Link rate at `BANK_QUEUE_DEPTH` 2, 4, 8 | 625 M/s | 625 M/s at each | `tb/depth_sweep.sh`, earlier run |
-| Size | about 50,000 instances (an estimate) | 42,558 cells synthesized, 49,928 instances routed, at depth 8, the setting nearest the estimate; not padded | sign-off `size`, R4 |
-| Starting utilization after the scan swap | 52% | 51.7% of the L | floorplan report, R4 |
+| Size | about 50,000 instances (an estimate) | 42,558 cells synthesized, 49,874 instances routed, at depth 8, the setting nearest the estimate; not padded | sign-off `size`, R5 |
+| Starting utilization after the scan swap | 52% | 51.7% of the L | floorplan report, R5 |
 | Coverage | 90% of lines and branches | 99.1% and 98.7% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
 
 ## Status
 
-The design is **not signed off**. No whole run has given SIGNOFF PASS yet. On R4's build every
-check of `signoff` passed in one of its two runs: R4a failed only on two pending rows for hold
-under which nothing failed any more (hold is met), and R4b, with those rows gone, failed only on
-`rtl`, whose register matching search most likely ran out of time while R4a's run shared the
-machine (the same netlist passed `rtl` in R4a). `runs/signoff.csv` is not committed, since no whole run passed.
-The project's own checks leave two misses:
+The whole sign-off of run R5 gave **SIGNOFF PASS** (29 checks passed; frozen, antenna, levels,
+faults and record not applicable, the last because the run wrote `runs/signoff.csv`, which holds
+every later whole run to its figures). The project's own checks pass in that run (clock report,
+cell report, scan shift through all eight chains, four-state reset check, view readback) except
+one, which is listed in `signoff/pending`:
 
-- The rule report finds 1,146 clock trunk segments below M6 outside pin access on the routed
-  block. Most are via stacks that bend on M2 to M5 on their way up to a usable M6 track, within
-  about 0.5 um of the pin. Three changes to the router's rules on a window of the block left 163
-  to 195 of its 190 (runs T1 to T4), and placing the trunk cells under usable M6 tracks or
-  routing their stacks ahead of the router is the next attempt.
-- The status FIFO's write clock leads its launch registers by 19.1 ps, under the 30 ps that the
-  specification accepts, with hold at every macro input met. Commit 4d606c2 lets it tap the
-  `clk_fab` port net, which gave 28.0 ps at the tree on run R3's placement. It is not yet in a
-  whole run.
+- The rule report finds 1,103 clock trunk segments below M6 outside pin access on the routed
+  block, against none allowed. Most are via stacks that bend on M2 to M5 within about 0.5 um of a
+  trunk pin on their way up to M6. Six changes to the detailed router's inputs on a window of the
+  block (runs T2 to T7) left 155 to 211 against the baseline's 190: the router treats the layers
+  below M6 as ordinary routing inside a pin's global-routing cell and has no layer range per net.
+  Drawing the stacks outside the router is the way left; it has not been tried.
 
-Both stand in `signoff/pending` as rows of the project's own checks. The ECO stage found nothing
-to repair in R4, and on a routed block it still starts its router from a full pass over the die
-(runs R3 and E1); that is listed in the run record.
+Release 1.0 is not yet marked: it waits for a whole run of the release commit itself from a clean
+checkout.
 
 The hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, boundary SDC) are built by
-`make views` and read back by `make views-readback`. On R4's routed block the LEF read back with
+`make views` and read back by `make views-readback`. On R5's routed block the LEF read back with
 no difference (158 pins, 1,360 reserved tracks) and the SS model with its 368 port checks within
-0.32 ps. The LEF and both models are committed under `views/` from R4, and sign-off's `rebuilt`
-check holds them equal to the views of R4's build. Commit 4d606c2 changes the clock tree, so
-the next whole run will rebuild different views, which `make views-commit` then commits.
+0.32 ps. The LEF and both models under `views/` are R5's, and sign-off's `rebuilt` check held
+them equal to the views of R5's build.
 
 Where `signoff` cannot judge a target, the project's own scripts stand in: the clock report
 (skew, insertion delay and each macro clock pin's lead), the cell report (SLVT share, utilization
@@ -124,7 +117,10 @@ lock,design,bench,coverage,mutants`, the flow through global placement with the 
 bad-input case. Other targets: `make synth`, `floorplan`, `pdn`, `place`, `clock`, `global-route`,
 `route`, `eco`, `finish`, `gds`, `views` (LEF, Liberty at SS and FF, netlist, SPEF, boundary SDC),
 `views-readback`, `layout-checks`, and `make signoff`, which rebuilds the block from a clean
-checkout to GDS and runs the whole sign-off with the project's own checks.
+checkout to GDS and runs the whole sign-off with the project's own checks
+(`SIGNOFF_FLAGS=--record` makes the sign-off rewrite `runs/signoff.csv` from that run; without it,
+the `record` check holds the run to the committed figures). After a whole run, `make views-commit`
+copies the built LEF and models into `views/`.
 
 `build/` may be a link to a scratch folder. Every stage writes its database under
 `build/fosston_vcs/` and reruns only when the content of its inputs changes.
