@@ -255,6 +255,11 @@ tracks) and the SS model with every one of its 368 port checks within 1 ps (the 
 The LEF and the SS and FF models of R5 are committed under ``views/``, and every whole sign-off
 run holds them equal to the views that it rebuilds.
 
+Release 1.0 is commit 3b1c87b. Run R6 built it from a clean checkout with ``make signoff``: its
+databases' reports equal R5's byte for byte, its sign-off passed with the ``record`` check holding
+it to R5's figures and the ``rebuilt`` check holding the committed views equal to the ones it
+wrote, so every R5 figure in these notes is also the release's.
+
 Known limits
 ------------
 
@@ -267,8 +272,8 @@ Known limits
 * The kit has one set of extraction rules, so the SS, TT and FF SPEF carry the same parasitics.
 * The LEF has no antenna data, so the chip's router cannot see the antenna ratio of the nets that
   cross the block's edge. ASAP7 has no antenna rules.
-* In run R5, 1,103 clock trunk segments lie below M6 outside pin access, most of them via stacks
-  that bend within about 0.5 um of a trunk pin. The rule report fails on them, and they stand as
+* In runs R5 and R6, 1,103 clock trunk segments lie below M6 outside pin access, most of them via
+  stacks that bend within about 0.5 um of a trunk pin. The rule report fails on them, and they stand as
   an open item. They lie on the block's own trunk nets, away from the reserved tracks, which are
   clear.
 * Hold in the block is met by 3.3 ps at FF (run R5), so a chip-level analysis that reads hold

@@ -29,6 +29,8 @@ R4a   04bf6cc RTL,        GDS,       +17.0 / +58.3    0           +2.1 / met    
       ce4af89 flow        sign-off   (func, SS)                   (func, FF)
 R5    04bf6cc RTL,        GDS,       +22.8 / +48.9    0           +3.3 / met     0         0      49,874     6,676 (sign-off)
       c922b21 flow        sign-off   (func, SS)                   (func, FF)
+R6    04bf6cc RTL,        GDS,       +22.8 / +48.9    0           +3.3 / met     0         0      49,874     6,676 (sign-off)
+      3b1c87b (release)   sign-off   (func, SS)                   (func, FF)
 ====  ==================  =========  ===============  ==========  =============  ========  =====  =========  ===================
 
 Hold before the clock tree is shown for reference only, since it is repaired after the tree.
@@ -100,6 +102,15 @@ T6    same                 detailed      as T5 on a 0.19 um gcell grid with guid
                            route         pin: 155 alone, 203 after the other nets
 T7    same                 detailed      as T5 with the trunk wires marked FIXED: 211
                            route
+R6    3b1c87b, clean       GDS,          release run: SIGNOFF PASS, 30 checks passed, ``record`` held to
+      build                sign-off      R5's figures; every stage report equal to R5's; rule report:
+                                         1,103 trunk segments below M6
+T8    R3's global route,   detailed      trunk nets routed in seven colour groups inside walls on M2 to
+      window               route         M5 that leave each pin its own window, then the other nets
+                                         around them: 4 (baseline 190); the joined wiring still has
+                                         markers for the router to repair
+F1    R5's global route    detailed      T8's first group on the full block: 19 segments for 111 trunk
+                           route         nets, 2,621 s on 3 threads; stopped in the second group
 ====  ===================  ============  ==============================================================
 
 Records
@@ -111,3 +122,4 @@ Records
 * `Third pass and its sign-off <r3_third_pass.rst>`_ (runs R3, R3a and E1)
 * `Fourth pass and its sign-off <r4_fourth_pass.rst>`_ (runs G6, C5, C6, R4, R4a, R4b and T1 to T4)
 * `Fifth pass and its sign-off <r5_fifth_pass.rst>`_ (runs R5 and T5 to T7)
+* `Release run and the walled trunk window run <r6_release.rst>`_ (runs R6, T8 and F1)

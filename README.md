@@ -9,6 +9,9 @@ weighted by status. Configuration arrives in band as CRC-checked packets on the 
 read responses return on the credit link. The block is one flat level, `fosston_vcs`, in ASAP7 on an
 L-shaped outline, with a 900 MHz core clock, a 625 MHz fabric clock and ten SRAM macros.
 
+**Release 1.0 is commit 3b1c87b.** A whole `make signoff` of a clean checkout of it (run R6)
+gave SIGNOFF PASS and repeated every figure below; the one listed miss is the clock trunk rule.
+
 ![Routed Fosston-VCS](runs/routed_r5.png)
 
 The routed block of the frozen RTL (run R5): the eight flow-state banks (dark) stand in two rows in the west part with
@@ -30,7 +33,11 @@ or a failing test, named in its commit message.
 The figures come from run R5, a clean build of the frozen RTL (commit 04bf6cc) from an empty build
 folder with the flow of commit c922b21, and its whole sign-off, which `make signoff
 SIGNOFF_FLAGS=--record` ran in the same build from commit ef6c6cc (c922b21 with the record row off
-the pending list and R5's own views committed). The record is `runs/r5_fifth_pass.rst`.
+the pending list and R5's own views committed). The record is `runs/r5_fifth_pass.rst`. Run R6,
+`make signoff` of a clean checkout of the release commit 3b1c87b from an empty build folder,
+repeated them: its stage reports, rule, clock and cell reports are byte for byte R5's, and its
+sign-off's `record` check held it to R5's figures in `runs/signoff.csv` (record
+`runs/r6_release.rst`).
 
 | Target | Specification | Measured (R5) | Source |
 |---|---|---|---|
@@ -61,27 +68,28 @@ the pending list and R5's own views committed). The record is `runs/r5_fifth_pas
 
 ## Status
 
-The whole sign-off of run R5 gave **SIGNOFF PASS** (29 checks passed; frozen, antenna, levels,
-faults and record not applicable, the last because the run wrote `runs/signoff.csv`, which holds
-every later whole run to its figures). The project's own checks pass in that run (clock report,
-cell report, scan shift through all eight chains, four-state reset check, view readback) except
-one, which is listed in `signoff/pending`:
+The block is signed off: the whole sign-off of the release run R6 gave **SIGNOFF PASS**
+(30 checks passed, `record` and `rebuilt` among them; frozen, antenna, levels and faults not
+applicable), as R5's had (29 passed, `record` not applicable because R5 wrote
+`runs/signoff.csv`). The project's own checks pass in both runs (clock report, cell report, scan
+shift through all eight chains, four-state reset check, view readback) except one, which is
+listed in `signoff/pending` and makes `make signoff` exit with status 1:
 
 - The rule report finds 1,103 clock trunk segments below M6 outside pin access on the routed
-  block, against none allowed. Most are via stacks that bend on M2 to M5 within about 0.5 um of a
-  trunk pin on their way up to M6. Six changes to the detailed router's inputs on a window of the
-  block (runs T2 to T7) left 155 to 211 against the baseline's 190: the router treats the layers
-  below M6 as ordinary routing inside a pin's global-routing cell and has no layer range per net.
-  Drawing the stacks outside the router is the way left; it has not been tried.
-
-Release 1.0 is not yet marked: it waits for a whole run of the release commit itself from a clean
-checkout.
+  block (R5 and R6), against none allowed. Most are via stacks that bend on M2 to M5 within about
+  0.5 um of a trunk pin on their way up to M6. Six changes to the detailed router's inputs on a
+  window of the block (runs T2 to T7) left 155 to 211 against the baseline's 190: the router
+  treats the layers below M6 as ordinary routing inside a pin's global-routing cell and has no
+  layer range per net. Walling those layers off around each trunk pin but for the pin's own
+  window, one colour group of trunk nets at a time (window run T8), brought the window to 4, but
+  the joined wiring still needs repair and the scheme's router sessions would add hours at full
+  size (probe F1), so it is not in the flow; see `runs/r6_release.rst`.
 
 The hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, boundary SDC) are built by
 `make views` and read back by `make views-readback`. On R5's routed block the LEF read back with
 no difference (158 pins, 1,360 reserved tracks) and the SS model with its 368 port checks within
 0.32 ps. The LEF and both models under `views/` are R5's, and sign-off's `rebuilt` check held
-them equal to the views of R5's build.
+them equal to the views of R5's build and again to those that R6 built from the release commit.
 
 Where `signoff` cannot judge a target, the project's own scripts stand in: the clock report
 (skew, insertion delay and each macro clock pin's lead), the cell report (SLVT share, utilization
