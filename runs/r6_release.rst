@@ -73,25 +73,27 @@ Run    Holding of routed trunk nets             After the      After the     Rep
        (groups / other nets)                    groups         other nets
 =====  =======================================  =============  ============  ===================================
 T8a    special wires / special wires            4              4             879 markers, then 878
-T8b    special wires / obstructions             4              4             354 markers: 222 trunk to trunk, 89
+T8b    special wires / obstructions             4              4             354 markers twice: 222 trunk to trunk, 89
                                                                              trunk to supply, 43 trunk to others
-T8c    obstructions / obstructions              13             G3_B          G3_C
+T8c    obstructions / obstructions              13             not reached   not reached
 =====  =======================================  =============  ============  ===================================
 
-The seven group sessions of T8a took 1,032 s of detailed routing, those of T8c 1,112 s; the
-other nets took 396 s around special wires (T8a) and 1,637 s around obstructions (T8b, most of it
-in 60 passes on 2 markers that the router could not clear), against 2,481 s in T5. The 4 trunk
-segments of T8a and T8b are hops on M3 between two pins of one net closer than 0.5 um, which the
-walls leave open because the two pin windows merge. In T8a and T8b the groups had been held as
+T8c's second step was stopped in its 47th pass after about 100 minutes on 3 threads, with 11 markers
+left that the router could not clear (921, 194, 110, 39 and 7 after its first five passes), so it
+has no join to count. The seven group sessions of T8a took 1,032 s of detailed routing, those of T8c
+1,112 s; the other nets took 396 s around special wires (T8a) and 1,637 s around obstructions (T8b,
+most of it in 60 passes on 2 markers that the router could not clear), against 2,481 s in T5. The 4
+trunk segments of T8a and T8b are hops on M3 between two pins of one net closer than 0.5 um, which
+the walls leave open because the two pin windows merge. In T8a and T8b the groups had been held as
 special wires, which the router ignored, so later groups ran through earlier ones (the trunk to
-trunk markers). T8c holds them as obstructions, which the later groups see: its groups ended
-with 7, 13, 16, 33, 25, 2 and 10 markers (T8a: 7, 4, 6, 3, 1, 0 and 2), and its 13 segments are
-the same 4 hops and 9 wires of 0.2 to 0.8 um on M2 to M5 at clock gate outputs. The markers against the supply come from pins under an M5 strap pair,
-where no free M5 track lies inside the pin's window. None of the three joins is clean, so T8
-shows that the walls keep the trunk stacks at the pins, not yet a routable flow: the supply
-conflicts need the trunk cells placed off the M5 straps, the merged windows a wall between a
-net's own pins, and the repair session a way to keep the trunk wires it reroutes inside their
-windows.
+trunk markers). T8c holds them as obstructions, which the later groups see: its groups ended with 7,
+13, 16, 33, 25, 2 and 10 markers (T8a: 7, 4, 6, 3, 1, 0 and 2), and its 13 segments are the same 4
+hops and 9 wires of 0.2 to 0.8 um on M2 to M5 at clock gate outputs. The markers against the supply
+lie on M5 beside the VDD and VSS straps over trunk pins, most likely where no free M5 track lies
+inside the pin's window. Neither join is clean (T8c has none), so T8 shows that the walls keep the
+trunk stacks at the pins, not yet a routable flow: the supply conflicts need the trunk cells placed
+off the M5 straps, the merged windows a wall between a net's own pins, and the repair session a way
+to keep the trunk wires it reroutes inside their windows.
 
 Scripts
 -------
@@ -109,7 +111,7 @@ The first two groups of step 1 ran on R5's global-routed block (393 trunk nets, 
 111, 135, 70, 48, 21, 7 and 1 nets), on 3 threads (cores 12 to 14) beside R6. Group 0 took
 2,621 s (the first two passes over the whole die 17 and 24 minutes, 9.3 GB), and its 111 nets
 left 19 trunk segments below M6 and 34 markers: 27 against the walls, 7 against VDD or VSS
-straps (M5 strap pairs over a trunk pin leave no free M5 track inside the pin's window). Group 1's
+straps, as on the window. Group 1's
 first pass took 27 minutes and was stopped. At that rate the seven groups would add about three
 hours on 3 threads to the routing stage, against 2 h 15 min for the whole detailed routing on 8
 threads, so the scheme needs a cheaper session for each group before it can join the flow.
