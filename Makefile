@@ -171,6 +171,16 @@ unit:
 	tests/unit/run_core.sh directed build/unit/directed
 	tests/unit/run_core.sh directed build/unit/directed2 -GBANK_QUEUE_DEPTH=2
 
+# Each RTL assertion named here must fire in the testbench on a broken copy of the RTL
+.PHONY: assertions-bad
+assertions-bad:
+	tests/unit/run_assertion_case.sh tests/cases/row_flag_clear_on_set.sed row_flag_kept hazard \
+	    build/assertions/row_flag_clear_on_set
+	tests/unit/run_assertion_case.sh tests/cases/pick_without_reservation.sed reservation_never_negative hazard \
+	    build/assertions/pick_without_reservation
+	tests/unit/run_assertion_case.sh tests/cases/pick_to_credit_within_eight.sed pick_to_credit_within_nine workload \
+	    build/assertions/pick_to_credit_within_eight
+
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 

@@ -27,8 +27,8 @@ Serious findings
        other side has stopped, cleared and acknowledged. The minimum reset length covers the
        round trip.
      - Testbench runs ``reset_core``, ``reset_fab``, ``reset_both`` and ``reset_phase`` (each reset
-       alone in mid-traffic, at the minimum length, together and at each release phase), and the
-       crossing unit test. ``reset_phase`` still fails on the DRR order and is listed as open.
+       alone in mid-traffic, at the minimum length, together and at each release phase), which
+       pass in every whole sign-off (runs R5 and R6: bench 14 of 14), and the crossing unit test.
    * - DR-2
      - A row holds one source, whose empty status clears its bit. The scheduler reads the zero
        row, a new source's set lands, and the zero-detect then clears the row-active flag. The
@@ -37,8 +37,8 @@ Serious findings
      - Each pick in flight carries a "row was set" bit from its read cycle to its flag update.
        The clear happens only if that bit is low, and a set wins in the same cycle.
      - Testbench run ``hazard`` (a set at each offset around the clear), and an RTL assertion that
-       a row with any bit set keeps its flag once the pick retires. The assertion has not yet been
-       seen to fire on a broken copy.
+       a row with any bit set keeps its flag once the pick retires. ``make assertions-bad`` runs
+       ``hazard`` on a copy whose clear ignores the in-flight set, and the assertion fires there.
    * - DR-3
      - A packet's start word is lost and its data words look like status messages, writing
        random VOQs. A lost end word swallows the status words that follow.
@@ -72,31 +72,32 @@ Serious findings
      - A two-entry result queue per bank, no new result-producing read while it could overflow,
        and a round-robin merge into the credit FIFO.
      - RTL assertions on the reservation count and the credit FIFO, and the testbench run
-       ``hazard`` with back-pressure (no credit lost or duplicated). The reservation assertion
-       has not yet been seen to fire on a broken copy.
+       ``hazard`` with back-pressure (no credit lost or duplicated). ``make assertions-bad`` runs
+       ``hazard`` on a copy in which a pick reserves no slot, and the reservation assertion fires
+       there.
    * - DR-7
      - Counting the bank read like the bitmap read gave 10 stages, or a stage 5 near 920 of
        1,111 ps.
      - medium
      - Rotate and find-first-set share stage 4, and the bank read gets two stages.
      - RTL assertion of at most 9 cycles from pick to credit FIFO write without conflicts (it
-       fails when the bound is lowered to 8), and the placed timing at SS (run P2: the worst path,
-       from the merge into a round-robin pointer, has 33 ps of slack).
+       fails when the bound is lowered to 8), and setup at SS in sign-off (runs R5 and R6: +22.8
+       ps on the routed block).
    * - DR-8
      - Every flop grows from 0.2916 to 0.3645 um2 after the scan swap, so 9,000 flops add 656 um2
        and push 52% to about 54%.
      - medium
      - The outline is sized from the area after the swap, with the hold buffers counted in.
-     - Floorplan check of the utilization after the swap (run P2: 51.6% of the L; run R2's
-       placement: 51.8%, in the frozen outline).
+     - Floorplan check of the utilization after the swap (run R5: 51.7% of the L, in the frozen
+       outline).
    * - DR-9
      - Flop clock-to-output of about 44 ps against a macro hold of 55 ps plus 8 ps of
        uncertainty. About 880 macro input pins need two or more buffers each.
      - medium
      - Macro clock pins on a tap about 40 ps early, and room in the area budget for two hold
        buffers a macro input.
-     - FF hold after the clock tree, with the hold-buffer count in the run record (runs C2 and
-       R1: 1,664 hold buffers at the tree and 143 at global route, FF hold met by 2.8 ps).
+     - FF hold after the clock tree, with the hold-buffer count in the run record (run R5: 3,229
+       hold buffers at the tree and 198 at global route, FF hold met by 3.3 ps in sign-off).
    * - DR-10
      - The gaps between reserved tracks (0.224 um on M7, 0.288 um on M6) admit only minimum-width
        straps. At an assumed pitch the bitmap's M7 segments alone drop 10 of 14 mV.
@@ -104,10 +105,10 @@ Serious findings
      - M6 and M7 straps under every M8 strap with stacked vias, and an M8 pitch of at most 6.3 um
        over the macros.
      - Static IR drop with the stated macro powers, and the rule report showing no strap on a
-       reserved track (run R1: no strap on a reserved track, but a drop of 4.6% on VDD and 4.9% on
-       VSS against 2%, which stays open). Bundles of minimum-width wires under the straps give
-       1.06% and 0.68% on the placed block (run I2), but they take the clock trunk's room on M6
-       and M7 (runs R2a and R2b), so they wait for trunk drivers kept clear of the straps.
+       reserved track. Run R1 had single straps and dropped 4.6% and 4.9%. With bundles of
+       minimum-width wires under the M8 and M9 straps, the routed block of runs R5 and R6 drops
+       1.13% on VDD and 1.00% on VSS (an estimate, since the macros draw only their stated powers),
+       and no strap lies on a reserved track.
 
 Second review
 -------------

@@ -255,10 +255,12 @@ tracks) and the SS model with every one of its 368 port checks within 1 ps (the 
 The LEF and the SS and FF models of R5 are committed under ``views/``, and every whole sign-off
 run holds them equal to the views that it rebuilds.
 
-Release 1.0 is commit 3b1c87b. Run R6 built it from a clean checkout with ``make signoff``: its
-databases' reports equal R5's byte for byte, its sign-off passed with the ``record`` check holding
-it to R5's figures and the ``rebuilt`` check holding the committed views equal to the ones it
-wrote, so every R5 figure in these notes is also the release's.
+Release 1.0 is commit 3b1c87b, and it is not signed off. Run R6 built it from a clean checkout
+with ``make signoff``: its databases' reports equal R5's byte for byte, and the sign-off command
+gave SIGNOFF PASS with the ``record`` check holding it to R5's figures and the ``rebuilt`` check
+holding the committed views equal to the ones it wrote, so every R5 figure in these notes is also
+the release's. The project's rule report fails on the clock trunk rule (see the known limits), and
+the block counts as signed off only when that report passes as well.
 
 Known limits
 ------------

@@ -102,9 +102,10 @@ T6    same                 detailed      as T5 on a 0.19 um gcell grid with guid
                            route         pin: 155 alone, 203 after the other nets
 T7    same                 detailed      as T5 with the trunk wires marked FIXED: 211
                            route
-R6    3b1c87b, clean       GDS,          release run: SIGNOFF PASS, 30 checks passed, ``record`` held to
-      build                sign-off      R5's figures; every stage report equal to R5's; rule report:
-                                         1,103 trunk segments below M6
+R6    3b1c87b, clean       GDS,          release run: SIGNOFF PASS from the command, 30 checks passed,
+      build                sign-off      ``record`` held to R5's figures; every stage report equal to
+                                         R5's; rule report fails on 1,103 trunk segments below M6, so
+                                         release 1.0 is not signed off
 T8    R3's global route,   detailed      trunk nets routed in seven colour groups inside walls on M2 to
       window               route         M5 that leave each pin its own window, then the other nets
                                          around them: 4 (baseline 190); the joined wiring still has

@@ -9,8 +9,12 @@ weighted by status. Configuration arrives in band as CRC-checked packets on the 
 read responses return on the credit link. The block is one flat level, `fosston_vcs`, in ASAP7 on an
 L-shaped outline, with a 900 MHz core clock, a 625 MHz fabric clock and ten SRAM macros.
 
-**Release 1.0 is commit 3b1c87b.** A whole `make signoff` of a clean checkout of it (run R6)
-gave SIGNOFF PASS and repeated every figure below; the one listed miss is the clock trunk rule.
+**Release 1.0 is commit 3b1c87b, and it is not signed off.** A whole `make signoff` of a clean
+checkout of it (run R6) gave SIGNOFF PASS from the sign-off command and repeated every figure
+below, but the project's rule report fails on the clock trunk rule (1,103 trunk segments below
+M6), which stands listed in `signoff/pending`. The block counts as signed off only when the
+sign-off command passes and every one of the project's own checks passes too. Release 1.0 stays
+buildable from commit 3b1c87b.
 
 ![Routed Fosston-VCS](runs/routed_r5.png)
 
@@ -41,21 +45,21 @@ sign-off's `record` check held it to R5's figures in `runs/signoff.csv` (record
 
 | Target | Specification | Measured (R5) | Source |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | 900 MHz, 33 ps uncertainty | met, +22.8 ps | sign-off `slack` |
-| Fabric clock, setup at SS | 625 MHz, 48 ps uncertainty | met, +48.9 ps | sign-off `slack` |
-| Hold at SS and FF, functional | 8 ps uncertainty | met, SS +8.5 ps, FF +3.3 ps | sign-off `slack` |
+| Core clock, setup at SS (0.63 V, 100 C) | 900 MHz, 33 ps uncertainty | met, +22.8 ps (paths through a macro are estimates: typical-only macro Liberty) | sign-off `slack` |
+| Fabric clock, setup at SS | 625 MHz, 48 ps uncertainty | met, +48.9 ps (paths through a macro are estimates, as above) | sign-off `slack` |
+| Hold at SS and FF, functional | 8 ps uncertainty | met, SS +8.5 ps, FF +3.3 ps (macro pins are estimates, as above) | sign-off `slack` |
 | Hold in shift mode | 8 ps uncertainty | met, SS +8.5 ps, FF +3.3 ps | sign-off `slack` |
 | Status input, credit output, `crd_ready` budgets | 720, 640, 800 ps | met, port skew 28.0 ps | sign-off `sdc`, `clocks` |
 | Skew per domain | 80 ps | core 55.4 ps, fabric 14.8 ps | clock report |
 | Core insertion delay | 350 ps | 290.7 ps | clock report |
 | Macro clock leads | 30 to 100 ps (specification, Macro taps) | 43.0 to 70.9 ps on the 11 `clk_core` pins, 41.5 ps on the status FIFO's `clk_fab` write clock | clock report |
 | SLVT share of cells | at most 28% | 0.7% | cell report |
-| Static IR drop per rail | 2% | VDD 1.13%, VSS 1.00% | sign-off `ir` |
+| Static IR drop per rail | 2% | VDD 1.13%, VSS 1.00% (estimate: the macros draw only the specification's stated powers) | sign-off `ir` |
 | Reserved M6 and M7 tracks, padding | no signal wire, padding held | met | rule report |
 | Clock trunk on M6 and M7 only | no trunk below M6 | 1,103 segments below M6 (missed, listed) | rule report |
-| DRC | no class beyond a stock block's | 0 | sign-off `drc` |
+| DRC | no class beyond a stock block's | 0 in the 65 of the die's 325 windows that the command samples | sign-off `drc` |
 | LVS | clean | clean | sign-off `lvs` |
-| RTL against the final netlist | proved | every register proved or matched | sign-off `rtl` |
+| RTL against the final netlist | proved | not a full proof: 44 of 24,909 compare points rest on 20,000 random cycles, the rest proved (scan_en held at 0) | sign-off `rtl` |
 | Outline | at most 30,852 um2 of box | 30,851 um2 (248.40 x 124.20 um) | sign-off `goals` |
 | Status throughput | 625 M/s | 625 M/s | bench `workload` |
 | Credit throughput | 450 M/s | 622.4 M/s | bench `workload` |
@@ -68,12 +72,14 @@ sign-off's `record` check held it to R5's figures in `runs/signoff.csv` (record
 
 ## Status
 
-The block is signed off: the whole sign-off of the release run R6 gave **SIGNOFF PASS**
+Release 1.0 is not signed off. The sign-off command gives **SIGNOFF PASS** on the release run R6
 (30 checks passed, `record` and `rebuilt` among them; frozen, antenna, levels and faults not
-applicable), as R5's had (29 passed, `record` not applicable because R5 wrote
+applicable), as it did on R5 (29 passed, `record` not applicable because R5 wrote
 `runs/signoff.csv`). The project's own checks pass in both runs (clock report, cell report, scan
-shift through all eight chains, four-state reset check, view readback) except one, which is
-listed in `signoff/pending` and makes `make signoff` exit with status 1:
+shift through all eight chains, four-state reset check, view readback) except the rule report,
+which fails on the clock trunk rule. That miss stands listed in `signoff/pending` with its figure
+and cause, and it makes the recipe of `make signoff` end with status 1 (make itself then exits
+with 2):
 
 - The rule report finds 1,103 clock trunk segments below M6 outside pin access on the routed
   block (R5 and R6), against none allowed. Most are via stacks that bend on M2 to M5 within about
