@@ -315,6 +315,13 @@ proc mark_clock_nets {} {
 }
 puts [format "clock nets: %d, %d marked as clock" {*}[mark_clock_nets]]
 
+# Trunk cells clear of the M5 straps and M6 bundles, locked and padded from here on
+source flow/trunk.tcl
+trunk_cells_place $block
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
 # Electrical repair and setup at the slow corner
 repair_design
 repair_timing -setup -repair_tns 100
