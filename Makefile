@@ -171,7 +171,8 @@ unit:
 	tests/unit/run_core.sh directed build/unit/directed
 	tests/unit/run_core.sh directed build/unit/directed2 -GBANK_QUEUE_DEPTH=2
 
-# Each RTL assertion named here must fire in the testbench on a broken copy of the RTL
+# Each RTL assertion named here must fire in the testbench on a broken copy of the RTL, and
+# none may fire on the intact RTL in the same tests
 .PHONY: assertions-bad
 assertions-bad:
 	tests/unit/run_assertion_case.sh tests/cases/row_flag_clear_on_set.sed row_flag_kept hazard \
@@ -180,6 +181,8 @@ assertions-bad:
 	    build/assertions/pick_without_reservation
 	tests/unit/run_assertion_case.sh tests/cases/pick_to_credit_within_eight.sed pick_to_credit_within_nine workload \
 	    build/assertions/pick_to_credit_within_eight
+	tests/unit/run_assertion_case.sh none none hazard build/assertions/intact_hazard
+	tests/unit/run_assertion_case.sh none none workload build/assertions/intact_workload
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -243,4 +246,5 @@ signoff: $(BUILD_DIR)/7_final.gds
 	$(MAKE) layout-checks-bad || status=1; \
 	$(MAKE) scan-shift SCAN_ODB=$(FINAL).odb || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) assertions-bad || status=1; \
 	exit $$status

@@ -80,8 +80,8 @@ Serious findings
        1,111 ps.
      - medium
      - Rotate and find-first-set share stage 4, and the bank read gets two stages.
-     - RTL assertion of at most 9 cycles from pick to credit FIFO write without conflicts (it
-       fails when the bound is lowered to 8), and setup at SS in sign-off (runs R5 and R6: +22.8
+     - RTL assertion of at most 9 cycles from pick to credit FIFO write without conflicts
+       (``make assertions-bad`` lowers the bound to 8 and sees it fire in run ``workload``), and setup at SS in sign-off (runs R5 and R6: +22.8
        ps on the routed block).
    * - DR-8
      - Every flop grows from 0.2916 to 0.3645 um2 after the scan swap, so 9,000 flops add 656 um2

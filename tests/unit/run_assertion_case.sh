@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Runs the top-level testbench on a broken RTL copy and passes only if the named assertion fires:
 # tests/unit/run_assertion_case.sh SED_FILE ASSERTION TEST OUT
+# With SED_FILE and ASSERTION both "none", the copy is left intact and no assertion may fire.
 set -euo pipefail
 
 case_sed=${1:?usage: run_assertion_case.sh SED_FILE ASSERTION TEST OUT}
@@ -18,15 +19,20 @@ cp "$root"/rtl/*.sv "$out/rtl/"
 # Broken copy
 changed=0
 for file in "$out"/rtl/*.sv; do
-  sed -f "$case_sed" "$file" > "$file.new"
+  if [ "$case_sed" = none ]; then cp "$file" "$file.new"; else sed -f "$case_sed" "$file" > "$file.new"; fi
   if ! cmp -s "$file" "$file.new"; then
     changed=$((changed + 1))
     diff "$file" "$file.new" > "$out/change.diff" || true
   fi
   mv "$file.new" "$file"
 done
-if [ "$changed" -ne 1 ]; then
-  echo "CASE FAIL $case_sed changed $changed files, expected 1"
+if [ "$case_sed" = none ]; then
+  expected=0
+else
+  expected=1
+fi
+if [ "$changed" -ne "$expected" ]; then
+  echo "CASE FAIL $case_sed changed $changed files, expected $expected"
   exit 1
 fi
 
@@ -60,6 +66,15 @@ fi
 
 log=$out/$test_name.log
 (cd "$root" && timeout 900 "$out/obj/Vfvs_tb" +verilator+seed+1 +test="$test_name" +period_ns=1.111) > "$log" 2>&1 || true
+if [ "$assertion" = none ]; then
+  if ! grep -q "Assertion failed" "$log" && grep -q "^BENCH PASS" "$log"; then
+    echo "CASE PASS no assertion fires on the intact RTL in test $test_name"
+    exit 0
+  fi
+  grep -m 3 -e "Assertion failed" -e "BENCH" "$log"
+  echo "CASE FAIL the intact RTL does not pass test $test_name with assertions on, see $log"
+  exit 1
+fi
 if grep -m 1 "Assertion failed.*$assertion" "$log"; then
   echo "CASE PASS $assertion fires on $(basename "$case_sed" .sed) in test $test_name"
   exit 0

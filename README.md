@@ -130,8 +130,10 @@ lock,design,bench,coverage,mutants`, the flow through global placement with the 
 `signoff run --early` on the placed database, and the scan shift simulation, each with its
 bad-input case. Other targets: `make synth`, `floorplan`, `pdn`, `place`, `clock`, `global-route`,
 `route`, `eco`, `finish`, `gds`, `views` (LEF, Liberty at SS and FF, netlist, SPEF, boundary SDC),
-`views-readback`, `layout-checks`, and `make signoff`, which rebuilds the block from a clean
-checkout to GDS and runs the whole sign-off with the project's own checks
+`views-readback`, `layout-checks`, `assertions-bad` (the testbench with assertions on, on the
+intact RTL and on three broken copies, in each of which one named RTL assertion must fire), and
+`make signoff`, which rebuilds the block from a clean checkout to GDS and runs the whole sign-off
+with the project's own checks
 (`SIGNOFF_FLAGS=--record` makes the sign-off rewrite `runs/signoff.csv` from that run; without it,
 the `record` check holds the run to the committed figures). After a whole run, `make views-commit`
 copies the built LEF and models into `views/`.
