@@ -19,10 +19,10 @@ FLOORPLAN_INPUTS = $(SETUP) flow/floorplan.tcl flow/pins.tcl flow/pin_order.cfg 
                    flow/scan_swap.tcl $(BUILD_DIR)/1_synth.v
 PDN_INPUTS       = $(SETUP) flow/pdn.tcl $(BUILD_DIR)/2_floorplan.odb
 PLACE_INPUTS     = $(SETUP) flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc $(BUILD_DIR)/3_pdn.odb
-CLOCK_INPUTS     = $(SETUP) flow/clock.tcl flow/trunk.tcl constraints/func.sdc $(BUILD_DIR)/4_place.odb
-GROUTE_INPUTS    = $(SETUP) flow/global_route.tcl flow/trunk.tcl constraints/func.sdc $(BUILD_DIR)/5_clock.odb
-ROUTE_INPUTS     = $(SETUP) flow/route.tcl flow/trunk.tcl constraints/func.sdc $(BUILD_DIR)/6_global_route.odb
-ECO_INPUTS       = $(SETUP) flow/eco.tcl flow/trunk.tcl constraints/func.sdc $(BUILD_DIR)/6_route.odb
+CLOCK_INPUTS     = $(SETUP) flow/clock.tcl flow/trunk_cells.tcl constraints/func.sdc $(BUILD_DIR)/4_place.odb
+GROUTE_INPUTS    = $(SETUP) flow/global_route.tcl constraints/func.sdc $(BUILD_DIR)/5_clock.odb
+ROUTE_INPUTS     = $(SETUP) flow/route.tcl flow/trunk_cells.tcl flow/trunk_walls.tcl constraints/func.sdc $(BUILD_DIR)/6_global_route.odb
+ECO_INPUTS       = $(SETUP) flow/eco.tcl flow/trunk_cells.tcl flow/trunk_walls.tcl constraints/func.sdc $(BUILD_DIR)/6_route.odb
 FINISH_INPUTS    = $(SETUP) flow/finish.tcl constraints/func.sdc $(BUILD_DIR)/6_eco.odb
 
 .PHONY: synth floorplan pdn place clock global-route route eco finish gds ci-flow check-floorplan \

@@ -316,7 +316,7 @@ proc mark_clock_nets {} {
 puts [format "clock nets: %d, %d marked as clock" {*}[mark_clock_nets]]
 
 # Trunk cells clear of the M5 straps and M6 bundles, locked and padded from here on
-source flow/trunk.tcl
+source flow/trunk_cells.tcl
 trunk_cells_place $block
 detailed_placement
 check_placement -verbose

@@ -8,7 +8,7 @@ set_propagated_clock [all_clocks]
 
 # Fill goes in ahead of detailed routing, so that the router sees the decap metal
 set fill_masters {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL}
-source flow/trunk.tcl
+source flow/trunk_walls.tcl
 trunk_padding_remove [ord::get_db_block]
 filler_placement $fill_masters
 global_connect

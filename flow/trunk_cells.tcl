@@ -1,16 +1,10 @@
-# Clock trunk cells and their pins: placement clear of the supply, and walls for routing
+# Clock trunk cells: placed so that each trunk pin can climb straight to M6
 #
 # The router treats M2 to M5 as ordinary routing inside a pin's global-routing cell, so a
-# trunk net left to itself bends on those layers on its way up to M6. Each trunk pin gets a
-# window (its box grown by trunk_window_x across and by trunk_window_y past its row), cut back
-# half way to any other signal pin, and a ring of obstructions on M2 to M5 round the window.
-# Inside, the trunk net can only climb. Other nets route round the rings, and no other pin
-# lies inside one. The walls are taken out again before the database is written.
-
-set trunk_window_x 0.10
-set trunk_window_y 0.03
-set trunk_wall 0.04
-set trunk_wall_layers {M2 M3 M4 M5}
+# trunk net bends on those layers wherever the way straight up is taken. After the tree, each
+# trunk cell whose pins lie under an M5 strap or an M6 bundle moves to the nearest free place
+# where they do not, and every trunk cell is locked with a placement blockage two sites wide on
+# each side, which keeps other pins out of the walls that routing puts round the trunk pins.
 
 proc trunk_is_sink {iterm} {
     set master [[$iterm getInst] getMaster]
@@ -317,98 +311,3 @@ proc trunk_padding_remove {block} {
     puts "trunk padding: $count placement blockages removed"
 }
 
-# Window of one trunk pin, cut back half way to each other pin nearby, along the axis with
-# the larger gap
-proc trunk_window {iterm neighbours dbu} {
-    global trunk_window_x trunk_window_y trunk_wall
-    lassign [trunk_box $iterm] px0 py0 px1 py1
-    set row [[$iterm getInst] getBBox]
-    set mx [expr {round($trunk_window_x * $dbu)}]
-    set my [expr {round($trunk_window_y * $dbu)}]
-    set half [expr {round($trunk_wall * $dbu / 2.0)}]
-    set wx0 [expr {$px0 - $mx}]
-    set wx1 [expr {$px1 + $mx}]
-    set wy0 [expr {[$row yMin] - $my}]
-    set wy1 [expr {[$row yMax] + $my}]
-    foreach other $neighbours {
-        lassign $other qx0 qy0 qx1 qy1
-        if {$qx1 <= $wx0 - 2 * $half || $qx0 >= $wx1 + 2 * $half || $qy1 <= $wy0 - 2 * $half || $qy0 >= $wy1 + 2 * $half} continue
-        set gap_x [expr {max($qx0 - $px1, $px0 - $qx1)}]
-        set gap_y [expr {max($qy0 - $py1, $py0 - $qy1)}]
-        if {$gap_x < 0 && $gap_y < 0} continue
-        if {$gap_x >= $gap_y} {
-            if {$qx0 >= $px1} {
-                set wx1 [expr {min($wx1, ($px1 + $qx0) / 2 - $half)}]
-            } else {
-                set wx0 [expr {max($wx0, ($qx1 + $px0) / 2 + $half)}]
-            }
-        } else {
-            if {$qy0 >= $py1} {
-                set wy1 [expr {min($wy1, ($py1 + $qy0) / 2 - $half)}]
-            } else {
-                set wy0 [expr {max($wy0, ($qy1 + $py0) / 2 + $half)}]
-            }
-        }
-    }
-    return [list $wx0 $wy0 $wx1 $wy1]
-}
-
-proc trunk_walls_add {block} {
-    global trunk_wall trunk_wall_layers
-    set dbu [$block getDefUnits]
-    set tech [[$block getDataBase] getTech]
-    set wall [expr {round($trunk_wall * $dbu)}]
-    set bin [expr {2 * $dbu}]
-
-    # Signal pins by 2 um bins
-    set pins [dict create]
-    foreach inst [$block getInsts] {
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-            set box [trunk_box $iterm]
-            set key "[expr {[lindex $box 0] / $bin}],[expr {[lindex $box 1] / $bin}]"
-            dict lappend pins $key [list $iterm $box]
-        }
-    }
-
-    set windows 0
-    set ::trunk_wall_obstructions {}
-    foreach net [trunk_nets $block] {
-        foreach iterm [$net getITerms] {
-            lassign [trunk_box $iterm] px0 py0
-            set neighbours {}
-            for {set i -1} {$i <= 1} {incr i} {
-                for {set j -1} {$j <= 1} {incr j} {
-                    set key "[expr {$px0 / $bin + $i}],[expr {$py0 / $bin + $j}]"
-                    if {![dict exists $pins $key]} continue
-                    foreach entry [dict get $pins $key] {
-                        lassign $entry other box
-                        if {$other ne $iterm} { lappend neighbours $box }
-                    }
-                }
-            }
-            lassign [trunk_window $iterm $neighbours $dbu] wx0 wy0 wx1 wy1
-            incr windows
-            set ring [list \
-                [list [expr {$wx0 - $wall}] [expr {$wy0 - $wall}] $wx0 [expr {$wy1 + $wall}]] \
-                [list $wx1 [expr {$wy0 - $wall}] [expr {$wx1 + $wall}] [expr {$wy1 + $wall}]] \
-                [list $wx0 [expr {$wy0 - $wall}] $wx1 $wy0] \
-                [list $wx0 $wy1 $wx1 [expr {$wy1 + $wall}]]]
-            foreach layer_name $trunk_wall_layers {
-                set layer [$tech findLayer $layer_name]
-                foreach box $ring {
-                    lappend ::trunk_wall_obstructions [odb::dbObstruction_create $block $layer {*}$box]
-                }
-            }
-        }
-    }
-    puts "trunk walls: $windows pin windows, [llength $::trunk_wall_obstructions] obstructions on $trunk_wall_layers"
-}
-
-proc trunk_walls_remove {} {
-    foreach obstruction $::trunk_wall_obstructions {
-        odb::dbObstruction_destroy $obstruction
-    }
-    puts "trunk walls: [llength $::trunk_wall_obstructions] obstructions removed"
-    set ::trunk_wall_obstructions {}
-}
