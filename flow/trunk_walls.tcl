@@ -8,8 +8,10 @@ source flow/trunk_cells.tcl
 
 set trunk_window_x 0.15
 set trunk_window_y 0.02
-set trunk_wall 0.04
-set trunk_wall_layers {M2 M3 M4 M5}
+# Each wall is a minimum-width line of its layer: on M4 and M5 a shape 0.025 um wide or more
+# counts as wide and wants 0.072 um of spacing, which a narrow window cannot give
+set trunk_wall 0.024
+set trunk_wall_layers {M2 0.018 M3 0.018 M4 0.024 M5 0.024}
 
 # Window of one trunk pin, cut back half way to each other pin in its row
 proc trunk_window {iterm neighbours dbu} {
@@ -88,20 +90,21 @@ proc trunk_walls_add {block} {
             }
             lassign [trunk_window $iterm $neighbours $dbu] wx0 wy0 wx1 wy1
             incr windows
-            set ring [list \
-                [list [expr {$wx0 - $wall}] [expr {$wy0 - $wall}] $wx0 [expr {$wy1 + $wall}]] \
-                [list $wx1 [expr {$wy0 - $wall}] [expr {$wx1 + $wall}] [expr {$wy1 + $wall}]] \
-                [list $wx0 [expr {$wy0 - $wall}] $wx1 $wy0] \
-                [list $wx0 $wy1 $wx1 [expr {$wy1 + $wall}]]]
-            foreach layer_name $trunk_wall_layers {
+            foreach {layer_name width} $trunk_wall_layers {
                 set layer [$tech findLayer $layer_name]
+                set wall [expr {round($width * $dbu)}]
+                set ring [list \
+                    [list [expr {$wx0 - $wall}] [expr {$wy0 - $wall}] $wx0 [expr {$wy1 + $wall}]] \
+                    [list $wx1 [expr {$wy0 - $wall}] [expr {$wx1 + $wall}] [expr {$wy1 + $wall}]] \
+                    [list $wx0 [expr {$wy0 - $wall}] $wx1 $wy0] \
+                    [list $wx0 $wy1 $wx1 [expr {$wy1 + $wall}]]]
                 foreach box $ring {
                     lappend ::trunk_wall_obstructions [odb::dbObstruction_create $block $layer {*}$box]
                 }
             }
         }
     }
-    puts "trunk walls: $windows pin windows, [llength $::trunk_wall_obstructions] obstructions on $trunk_wall_layers"
+    puts "trunk walls: $windows pin windows, [llength $::trunk_wall_obstructions] obstructions on [dict keys $trunk_wall_layers]"
     trunk_spacing_below_m6 $block
 }
 
