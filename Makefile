@@ -5,9 +5,11 @@ BUILD_DIR        ?= build/$(DESIGN)
 RTL_FILES        ?= $(sort $(wildcard rtl/*.sv))
 BANK_QUEUE_DEPTH ?= 8
 THREADS          ?= 8
+# TRUNK_SCHEME=1 places the trunk cells clear of the supply and walls their pins for routing
+TRUNK_SCHEME     ?= 0
 
 export FLOW_HOME
-export BUILD_DIR RTL_FILES BANK_QUEUE_DEPTH THREADS
+export BUILD_DIR RTL_FILES BANK_QUEUE_DEPTH THREADS TRUNK_SCHEME
 
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 YOSYS    := yosys -q
@@ -56,13 +58,13 @@ $(STAMPS)/pdn.sha: $(BUILD_DIR)/2_floorplan.odb FORCE
 $(STAMPS)/place.sha: $(BUILD_DIR)/3_pdn.odb FORCE
 	$(call stamp,$@,$(PLACE_INPUTS),$(shell openroad -version))
 $(STAMPS)/clock.sha: $(BUILD_DIR)/4_place.odb FORCE
-	$(call stamp,$@,$(CLOCK_INPUTS),$(shell openroad -version))
+	$(call stamp,$@,$(CLOCK_INPUTS),$(shell openroad -version) trunk=$(TRUNK_SCHEME))
 $(STAMPS)/global_route.sha: $(BUILD_DIR)/5_clock.odb FORCE
 	$(call stamp,$@,$(GROUTE_INPUTS),$(shell openroad -version))
 $(STAMPS)/route.sha: $(BUILD_DIR)/6_global_route.odb FORCE
-	$(call stamp,$@,$(ROUTE_INPUTS),$(shell openroad -version))
+	$(call stamp,$@,$(ROUTE_INPUTS),$(shell openroad -version) trunk=$(TRUNK_SCHEME))
 $(STAMPS)/eco.sha: $(BUILD_DIR)/6_route.odb FORCE
-	$(call stamp,$@,$(ECO_INPUTS) $(if $(ECO_TCL),$(ECO_TCL)),$(shell openroad -version))
+	$(call stamp,$@,$(ECO_INPUTS) $(if $(ECO_TCL),$(ECO_TCL)),$(shell openroad -version) trunk=$(TRUNK_SCHEME))
 $(STAMPS)/finish.sha: $(BUILD_DIR)/6_eco.odb FORCE
 	$(call stamp,$@,$(FINISH_INPUTS),$(shell openroad -version))
 

@@ -315,12 +315,15 @@ proc mark_clock_nets {} {
 }
 puts [format "clock nets: %d, %d marked as clock" {*}[mark_clock_nets]]
 
-# Trunk cells clear of the M5 straps and M6 bundles, locked and padded from here on
-source flow/trunk_cells.tcl
-trunk_cells_place $block
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
+# With TRUNK_SCHEME=1, trunk cells move clear of the M5 straps and M6 bundles, locked and
+# padded from here on
+if {$trunk_scheme} {
+    source flow/trunk_cells.tcl
+    trunk_cells_place $block
+    detailed_placement
+    check_placement -verbose
+    estimate_parasitics -placement
+}
 
 # Electrical repair and setup at the slow corner
 repair_design

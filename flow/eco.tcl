@@ -116,8 +116,10 @@ global_route -end_incremental
 set fill_masters {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL}
 filler_placement $fill_masters
 global_connect
-source flow/trunk_walls.tcl
-trunk_walls_add $block
+if {$trunk_scheme} {
+    source flow/trunk_walls.tcl
+    trunk_walls_add $block
+}
 detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
-trunk_walls_remove
+if {$trunk_scheme} { trunk_walls_remove }
 write_db $build_dir/6_eco.odb

@@ -6,6 +6,7 @@ set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build
 set report_dir $build_dir/reports
 file mkdir $report_dir
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set trunk_scheme [expr {[info exists ::env(TRUNK_SCHEME)] && $::env(TRUNK_SCHEME) eq "1"}]
 
 # Libraries
 set lib_dir $platform/lib/NLDM
