@@ -274,6 +274,9 @@ Known limits
 * The kit has one set of extraction rules, so the SS, TT and FF SPEF carry the same parasitics.
 * The LEF has no antenna data, so the chip's router cannot see the antenna ratio of the nets that
   cross the block's edge. ASAP7 has no antenna rules.
+* The sign-off DRC checks a sample of the die's 325 windows. Release 1.0's GDS was checked on
+  162 of them (run R6 and six further draws, run D1), with no marker outside the classes that
+  stock blocks break too. The other windows were not checked by the deck.
 * In runs R5 and R6, 1,103 clock trunk segments lie below M6 outside pin access, most of them via
   stacks that bend within about 0.5 um of a trunk pin. The rule report fails on them, and they stand as
   an open item. They lie on the block's own trunk nets, away from the reserved tracks, which are

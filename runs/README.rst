@@ -112,6 +112,24 @@ T8    R3's global route,   detailed      trunk nets routed in seven colour group
                                          markers for the router to repair
 F1    R5's global route    detailed      T8's first group on the full block: 19 segments for 111 trunk
                            route         nets, 2,621 s on 3 threads; stopped in the second group
+D1    3b1c87b (R6's GDS)   sign-off      ``drc`` alone with seeds 1 to 6: 162 distinct windows of the die's
+                           ``drc``       325 with R6's own draw, 0 violations in each
+R7    503e809, clean       global route  trunk cells moved clear of the supply (309 of 1,185); setup
+      build                              +0.8 / +44.9 ps, hold +10.0 / +10.0 ps, no overflow; stopped
+                                         at the start of detailed routing
+W3    R6's clock stage,    detailed      baseline: 169 trunk segments, 0 markers after 6 passes
+      window               route
+W5    same, cells moved    detailed      151 trunk segments, 0 markers after 4 passes
+                           route
+W6    same, cells moved,   detailed      walls on M2 to M5 round each trunk pin: 306 trunk segments,
+      walled               route         121 markers after 21 passes; the router shorts through them
+W7    as W6                detailed      trunk nets alone inside the walls: 130 segments after 11
+                           route         passes; the second session crashed
+G7    55ad5ee, clean       global route  default flow (``TRUNK_SCHEME=0``): every report and the database
+      build                              byte for byte R6's
+R8    8400b83, clean       detailed      R7's placement, walls of 8d939ab: 30,954, 5,177, 4,171 and
+      build; route from    route         1,572 markers after passes 0 to 3 (R6: 13,303, 1,517, 904,
+      8d939ab                            22); stopped in the fifth pass
 ====  ===================  ============  ==============================================================
 
 Records
@@ -124,3 +142,6 @@ Records
 * `Fourth pass and its sign-off <r4_fourth_pass.rst>`_ (runs G6, C5, C6, R4, R4a, R4b and T1 to T4)
 * `Fifth pass and its sign-off <r5_fifth_pass.rst>`_ (runs R5 and T5 to T7)
 * `Release run and the walled trunk window run <r6_release.rst>`_ (runs R6, T8 and F1)
+* `Walled trunk pins <r8_trunk_walls.rst>`_ (runs R7, R8, G7 and W1 to W7, and the classes of
+  R6's trunk segments)
+* `DRC sample of release 1.0 <d1_drc_seeds.rst>`_ (run D1)

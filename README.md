@@ -57,7 +57,7 @@ sign-off's `record` check held it to R5's figures in `runs/signoff.csv` (record
 | Static IR drop per rail | 2% | VDD 1.13%, VSS 1.00% (estimate: the macros draw only the specification's stated powers) | sign-off `ir` |
 | Reserved M6 and M7 tracks, padding | no signal wire, padding held | met | rule report |
 | Clock trunk on M6 and M7 only | no trunk below M6 | 1,103 segments below M6 (missed, listed) | rule report |
-| DRC | no class beyond a stock block's | 0 in the 65 of the die's 325 windows that the command samples | sign-off `drc` |
+| DRC | no class beyond a stock block's | 0 in the 65 of the die's 325 windows that the command samples (R6), and 0 in 162 windows over six more draws (D1) | sign-off `drc` |
 | LVS | clean | clean | sign-off `lvs` |
 | RTL against the final netlist | proved | not a full proof: 44 of 24,909 compare points rest on 20,000 random cycles, the rest proved (scan_en held at 0) | sign-off `rtl` |
 | Outline | at most 30,852 um2 of box | 30,851 um2 (248.40 x 124.20 um) | sign-off `goals` |
@@ -82,14 +82,19 @@ and cause, and it makes the recipe of `make signoff` end with status 1 (make its
 with 2):
 
 - The rule report finds 1,103 clock trunk segments below M6 outside pin access on the routed
-  block (R5 and R6), against none allowed. Most are via stacks that bend on M2 to M5 within about
-  0.5 um of a trunk pin on their way up to M6. Six changes to the detailed router's inputs on a
-  window of the block (runs T2 to T7) left 155 to 211 against the baseline's 190: the router
-  treats the layers below M6 as ordinary routing inside a pin's global-routing cell and has no
-  layer range per net. Walling those layers off around each trunk pin but for the pin's own
-  window, one colour group of trunk nets at a time (window run T8), brought the window to 4, but
-  the joined wiring still needs repair and the scheme's router sessions would add hours at full
-  size (probe F1), so it is not in the flow; see `runs/r6_release.rst`.
+  block (R5 and R6), against none allowed. They lie on 671 of the 1,430 trunk pins, 719 of them
+  shorter than 0.5 um, and at most of them something stood in the way of a straight stack: a pin
+  of another trunk net within 1.5 um (568), an M5 strap (166) or M6 supply (94) over the pin, or
+  a second pin of the same net close by (118). Six changes to the router's inputs on a window of
+  the block (runs T2 to T7) left 155 to 211 against the baseline's 190, and walling the pins off
+  one colour group at a time (T8) would add hours at full size (probe F1); see
+  `runs/r6_release.rst`.
+- The next attempt, at the cause, is in the flow behind `TRUNK_SCHEME=1` (off by default): trunk
+  cells placed clear of the supply and apart, and a ring of obstructions round each trunk pin for
+  detailed routing. The router does not hold to such walls. It takes a short through them
+  rather than climb to M6, so the window kept 306 trunk segments after 21 passes (baseline 169),
+  and the full-size run R8 still had 1,572 markers after four passes (R6: 22), so it was stopped
+  there. The placement moves alone took the window from 169 to 151. See `runs/r8_trunk_walls.rst`.
 
 The hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, boundary SDC) are built by
 `make views` and read back by `make views-readback`. On R5's routed block the LEF read back with
@@ -138,5 +143,7 @@ with the project's own checks
 the `record` check holds the run to the committed figures). After a whole run, `make views-commit`
 copies the built LEF and models into `views/`.
 
-`build/` may be a link to a scratch folder. Every stage writes its database under
+`TRUNK_SCHEME=1` on make's command line turns on the trunk placement and walls of
+`flow/trunk_cells.tcl` and `flow/trunk_walls.tcl`, which are off by default because they miss
+(see the status above). `build/` may be a link to a scratch folder. Every stage writes its database under
 `build/fosston_vcs/` and reruns only when the content of its inputs changes.
