@@ -18,6 +18,7 @@ them carry at least one segment::
     pins under M6 supply 122 (66 with segments), under an M5 strap 194 (106 with segments)
     layer: M5 324, M4 275, M3 252, M2 252
     level: last-level driver input 612, intermediate 473, root 12, tap 6
+    driver: BUFx12f_ASAP7_75t_L 786, ICGx1_ASAP7_75t_L 258, BUFx4_ASAP7_75t_L 47, BUFx16f_ASAP7_75t_L 10, port 2
     length: under 0.5 um 719, 0.5 to 1 um 250, 1 to 2 um 101, 2 to 5 um 32, 5 um and more 1
 
 Each segment was given the first of these obstacles that applies at its pin:
@@ -160,4 +161,5 @@ The router must be kept off M2 to M5 near the trunk pins by something it cannot 
 Two attempts follow from this record: via stacks drawn by script and held as fixed shapes of
 another net while the trunk nets route only between M6 landings, then joined; and a tree whose
 gated branches need no trunk net between a clock gate and buffers placed next to it, which
-removes the short trunk nets where the direct hops and the crowding arise.
+removes the short trunk nets where the direct hops and the crowding arise (the nets driven by
+the 146 clock gates carry 258 of the 1,103 segments).

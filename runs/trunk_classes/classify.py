@@ -119,7 +119,7 @@ for net in trunk:
 # Obstacle at the segment's own pin, first that applies
 order = ["M6 supply over the pin", "M5 strap over the pin", "own pin hop", "other trunk cell's pin",
          "other trunk pin of the same cell", "none found"]
-counts = {key: collections.Counter() for key in ("layer", "level", "length", "cause")}
+counts = {key: collections.Counter() for key in ("layer", "level", "driver", "length", "cause")}
 hit_pins = set()
 rows = []
 for name, layer, box in segments:
@@ -144,6 +144,8 @@ for name, layer, box in segments:
         "1 to 2 um" if length < 2 else "2 to 5 um" if length < 5 else "5 um and more"
     counts["layer"][layer] += 1
     counts["level"][level[name]] += 1
+    drivers = [i for i in block.findNet(name).getITerms() if i.isOutputSignal()]
+    counts["driver"][drivers[0].getInst().getMaster().getName() if drivers else "port"] += 1
     counts["length"][bucket] += 1
     counts["cause"][cause] += 1
     rows.append((name, level[name], layer, f"{length:.3f}", pin[1], pin[2], "+".join(causes) or "none"))
@@ -153,7 +155,7 @@ under_m6 = [p for p in pins if overlaps(p[3], supply["M6"], 40)]
 under_m5 = [p for p in pins if overlaps(p[3], supply["M5"], 60)]
 print(f"pins under M6 supply {len(under_m6)} ({sum((p[1], p[2]) in hit_pins for p in under_m6)} with segments), "
       f"under an M5 strap {len(under_m5)} ({sum((p[1], p[2]) in hit_pins for p in under_m5)} with segments)")
-for key in ("layer", "level", "length", "cause"):
+for key in ("layer", "level", "driver", "length", "cause"):
     print(key + ": " + ", ".join(f"{k} {v}" for k, v in counts[key].most_common()))
 with open(os.environ.get("OUT", "segments.tsv"), "w") as handle:
     for row in rows:
