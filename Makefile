@@ -5,7 +5,8 @@ BUILD_DIR        ?= build/$(DESIGN)
 RTL_FILES        ?= $(sort $(wildcard rtl/*.sv))
 BANK_QUEUE_DEPTH ?= 8
 THREADS          ?= 8
-# TRUNK_SCHEME=1 places the trunk cells clear of the supply and walls their pins for routing
+# TRUNK_SCHEME=1 places the trunk cells clear of the supply and walls their pins for routing;
+# TRUNK_SCHEME=2 places them so and routes the trunk as straight stacks to M6 and M7
 TRUNK_SCHEME     ?= 0
 
 export FLOW_HOME
@@ -23,8 +24,9 @@ PDN_INPUTS       = $(SETUP) flow/pdn.tcl $(BUILD_DIR)/2_floorplan.odb
 PLACE_INPUTS     = $(SETUP) flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc $(BUILD_DIR)/3_pdn.odb
 CLOCK_INPUTS     = $(SETUP) flow/clock.tcl flow/trunk_cells.tcl constraints/func.sdc $(BUILD_DIR)/4_place.odb
 GROUTE_INPUTS    = $(SETUP) flow/global_route.tcl constraints/func.sdc $(BUILD_DIR)/5_clock.odb
-ROUTE_INPUTS     = $(SETUP) flow/route.tcl flow/trunk_cells.tcl flow/trunk_walls.tcl constraints/func.sdc $(BUILD_DIR)/6_global_route.odb
-ECO_INPUTS       = $(SETUP) flow/eco.tcl flow/trunk_cells.tcl flow/trunk_walls.tcl constraints/func.sdc $(BUILD_DIR)/6_route.odb
+ROUTE_INPUTS     = $(SETUP) flow/route.tcl flow/trunk_cells.tcl flow/trunk_walls.tcl flow/trunk_stacks.tcl \
+                   flow/trunk_stacks_route.tcl constraints/func.sdc $(BUILD_DIR)/6_global_route.odb
+ECO_INPUTS       = $(SETUP) flow/eco.tcl flow/trunk_cells.tcl flow/trunk_walls.tcl flow/trunk_stacks.tcl constraints/func.sdc $(BUILD_DIR)/6_route.odb
 FINISH_INPUTS    = $(SETUP) flow/finish.tcl constraints/func.sdc $(BUILD_DIR)/6_eco.odb
 
 .PHONY: synth floorplan pdn place clock global-route route eco finish gds ci-flow check-floorplan \

@@ -315,7 +315,7 @@ proc mark_clock_nets {} {
 }
 puts [format "clock nets: %d, %d marked as clock" {*}[mark_clock_nets]]
 
-# With TRUNK_SCHEME=1, trunk cells move clear of the M5 straps and M6 bundles, locked and
+# With TRUNK_SCHEME=1 or 2, trunk cells move clear of the M5 straps and M6 bundles, locked and
 # padded from here on
 if {$trunk_scheme} {
     source flow/trunk_cells.tcl

@@ -116,10 +116,21 @@ global_route -end_incremental
 set fill_masters {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL}
 filler_placement $fill_masters
 global_connect
-if {$trunk_scheme} {
+if {$trunk_scheme == 1} {
     source flow/trunk_walls.tcl
     trunk_walls_add $block
 }
+# The stacked trunk is held again; its wiring comes back from the routed database, which
+# the repairs leave unchanged on the trunk nets (their cells are locked)
+if {$trunk_scheme == 2} {
+    source flow/trunk_stacks.tcl
+    trunk_clear_access_points $block
+    trunk_hold_add $block
+}
 detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
-if {$trunk_scheme} { trunk_walls_remove }
+if {$trunk_scheme == 1} { trunk_walls_remove }
+if {$trunk_scheme == 2} {
+    trunk_hold_remove
+    trunk_stacks_import $block $build_dir/6_route.odb
+}
 write_db $build_dir/6_eco.odb

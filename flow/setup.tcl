@@ -6,7 +6,10 @@ set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build
 set report_dir $build_dir/reports
 file mkdir $report_dir
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
-set trunk_scheme [expr {[info exists ::env(TRUNK_SCHEME)] && $::env(TRUNK_SCHEME) eq "1"}]
+# Clock trunk scheme: 0 the tree as built, 1 trunk cells moved and walls round their pins,
+# 2 trunk cells moved and the trunk routed as straight stacks (flow/trunk_stacks.tcl)
+set trunk_scheme [expr {[info exists ::env(TRUNK_SCHEME)] ? $::env(TRUNK_SCHEME) : 0}]
+if {$trunk_scheme ni {0 1 2}} { error "TRUNK_SCHEME must be 0, 1 or 2, not $trunk_scheme" }
 
 # Libraries
 set lib_dir $platform/lib/NLDM

@@ -1,0 +1,234 @@
+# Stacked clock trunk (TRUNK_SCHEME=2): each trunk pin climbs straight to M6, and the trunk
+# runs on M6 and M7 only
+#
+# The detailed router has no layer range for a net and bends a trunk net's via stacks on M2
+# to M5 even with no other net on the die, but a two-pin net from a cell pin to a pin on M6
+# right above it comes out as a straight stack. So the trunk is routed apart from the other
+# nets, in a scratch session of its own (flow/trunk_stacks_route.tcl):
+#   1. stubs: each trunk pin gets an M6 landing on a free M6 track above it, and a two-pin net
+#      from the cell pin to a block pin on the landing, routed alone;
+#   2. tops: each trunk net gets its landings as block pins and is routed on M6 and M7 only;
+#   3. join: stubs, landings (as M6 metal) and tops become the trunk net's wiring.
+# The routing stage copies that wiring into its database and holds it while it routes every
+# other net: a held net is special and invisible to the router, and its shapes from M2 up
+# stand in as obstructions (on M6 and M7 grown by the trunk rule's extra spacing). The router
+# drops the wires of special nets, so the trunk wiring is copied in again afterwards. The ECO
+# stage holds it the same way.
+source flow/trunk_cells.tcl
+
+# Half the landing's length along M6, in um
+set trunk_landing_half 0.1
+# Largest distance from a pin's centre to its landing track, in um; it keeps the stub inside
+# the rule's pin access (the pin's box grown by 0.25 um)
+set trunk_landing_reach 0.25
+
+# M6 landings, one per trunk pin: a free M6 track (no reserved-track blockage, no supply and
+# no other landing within the spacing) nearest the pin's centre. Returns a list of
+# {iterm net x0 y0 x1 y1}; a pin without a free track is an error.
+proc trunk_landings {block} {
+    global trunk_landing_half trunk_landing_reach
+    set tech [[$block getDataBase] getTech]
+    set dbu [$block getDefUnits]
+    set m6 [$tech findLayer M6]
+    set width [$m6 getWidth]
+    set half [expr {$width / 2}]
+    set spacing [$m6 getSpacing]
+    set along [expr {round($trunk_landing_half * $dbu)}]
+    set reach [expr {round($trunk_landing_reach * $dbu)}]
+    set ys [lsort -integer [[$block findTrackGrid $m6] getGridY]]
+
+    # M6 shapes that a landing must keep clear of: reserved tracks and supply
+    set shapes {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M6"} continue
+        lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia]} {
+                    set via [$sbox getTechVia]
+                    if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+                    lassign [$sbox getViaXY] vx vy
+                    foreach vbox [$via getBoxes] {
+                        if {[$vbox getTechLayer] eq "NULL" || [[$vbox getTechLayer] getName] ne "M6"} continue
+                        lappend shapes [list [expr {$vx + [$vbox xMin]}] [expr {$vy + [$vbox yMin]}] \
+                            [expr {$vx + [$vbox xMax]}] [expr {$vy + [$vbox yMax]}]]
+                    }
+                } elseif {[$sbox getTechLayer] ne "NULL" && [[$sbox getTechLayer] getName] eq "M6"} {
+                    lappend shapes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+                }
+            }
+        }
+    }
+    # Blocked spans per track
+    set pitch [expr {[lindex $ys 1] - [lindex $ys 0]}]
+    set first [lindex $ys 0]
+    set blocked [dict create]
+    foreach shape $shapes {
+        lassign $shape x0 y0 x1 y1
+        set low [expr {max(0, ($y0 - $half - $spacing - $first) / $pitch)}]
+        set high [expr {($y1 + $half + $spacing - $first) / $pitch + 1}]
+        for {set i $low} {$i <= $high && $i < [llength $ys]} {incr i} {
+            set y [lindex $ys $i]
+            if {$y + $half + $spacing > $y0 && $y - $half - $spacing < $y1} { dict lappend blocked $y [list $x0 $x1] }
+        }
+    }
+
+    set landings {}
+    foreach net [trunk_nets $block] {
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+            set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+            set x0 [expr {$cx - $along}]
+            set x1 [expr {$cx + $along}]
+            set best ""
+            set low [expr {max(0, ($cy - $reach - $first) / $pitch)}]
+            for {set i $low} {$i < [llength $ys]} {incr i} {
+                set y [lindex $ys $i]
+                if {$y > $cy + $reach} break
+                set distance [expr {abs($y - $cy)}]
+                if {$distance > $reach} continue
+                set free 1
+                if {[dict exists $blocked $y]} {
+                    foreach span [dict get $blocked $y] {
+                        lassign $span b0 b1
+                        if {$b0 < $x1 + $spacing && $b1 > $x0 - $spacing} { set free 0; break }
+                    }
+                }
+                if {$free && ($best eq "" || $distance < $best_distance)} {
+                    set best $y
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                error "trunk landing: no free M6 track within reach of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+            # The landing blocks its span on its own track and on the tracks within spacing
+            foreach y [list [expr {$best - $pitch}] $best [expr {$best + $pitch}]] {
+                if {abs($y - $best) < $width + $spacing} { dict lappend blocked $y [list $x0 $x1] }
+            }
+            lappend landings [list $iterm $net $x0 [expr {$best - $half}] $x1 [expr {$best + $half}]]
+        }
+    }
+    return $landings
+}
+
+proc trunk_pin_names {net} {
+    set names {}
+    foreach iterm [$net getITerms] { lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    return [lsort $names]
+}
+
+# The trunk nets lose the trunk rule, as in the trunk session: below M6 they are only their
+# stacks, and on M6 and M7 the tops were routed with the default spacing
+proc trunk_rule_drop {block} {
+    set count 0
+    foreach net [trunk_nets $block] {
+        if {[$net getNonDefaultRule] eq "NULL"} continue
+        $net setNonDefaultRule NULL
+        incr count
+    }
+    puts "trunk stacks: trunk rule taken off $count nets"
+}
+
+# Copy each trunk net's wiring from another database of the same design; the net must have
+# the same pins there
+proc trunk_stacks_import {block path} {
+    set source_db [odb::dbDatabase_create]
+    odb::read_db $source_db $path
+    set source [[$source_db getChip] getBlock]
+    set count 0
+    foreach net [trunk_nets $block] {
+        set source_net [$source findNet [$net getName]]
+        if {$source_net eq "NULL" || [$source_net getWire] eq "NULL"} {
+            error "trunk stacks: [$net getName] has no wiring in $path"
+        }
+        if {[trunk_pin_names $net] ne [trunk_pin_names $source_net]} {
+            error "trunk stacks: [$net getName] has other pins than in $path"
+        }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        set wire [odb::dbWire_create $net]
+        $wire append [$source_net getWire]
+        incr count
+    }
+    odb::dbDatabase_destroy $source_db
+    puts "trunk stacks: wiring of $count trunk nets copied from $path"
+}
+
+# Extra spacing of a net's rule on a layer over the layer's own
+proc trunk_extra_spacing {rule layer} {
+    if {$rule eq "NULL"} { return 0 }
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} { return 0 }
+    return [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+}
+
+# Hold the trunk wiring: obstructions for its shapes from V1 up (metal on M6 and M7 grown by
+# the rule's extra spacing; below M6 the trunk is only its stacks, with the default spacing),
+# and the trunk nets special and without guides
+proc trunk_hold_add {block} {
+    set ::trunk_hold_obstructions {}
+    set ::trunk_held_nets {}
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net [trunk_nets $block] {
+        set rule [$net getNonDefaultRule]
+        set boxes {}
+        $itr begin [$net getWire]
+        while {[$itr getNextPath $path]} {
+            while {[$itr getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    lassign [$shape getViaXY] x y
+                    foreach box [$via getBoxes] {
+                        set layer [$box getTechLayer]
+                        if {$layer eq "NULL" || [$layer getName] eq "M1"} continue
+                        lappend boxes [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                    }
+                } else {
+                    set layer [$shape getTechLayer]
+                    if {[$layer getName] eq "M1"} continue
+                    lappend boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                }
+            }
+        }
+        foreach box $boxes {
+            lassign $box layer x0 y0 x1 y1
+            set extra 0
+            if {[$layer getName] in {M6 M7}} { set extra [trunk_extra_spacing $rule $layer] }
+            lappend ::trunk_hold_obstructions [odb::dbObstruction_create $block $layer \
+                [expr {$x0 - $extra}] [expr {$y0 - $extra}] [expr {$x1 + $extra}] [expr {$y1 + $extra}]]
+        }
+        $net clearGuides
+        $net setSpecial
+        lappend ::trunk_held_nets $net
+    }
+    puts "trunk hold: [llength $::trunk_held_nets] trunk nets, [llength $::trunk_hold_obstructions] obstructions"
+}
+
+proc trunk_hold_remove {} {
+    foreach obstruction $::trunk_hold_obstructions { odb::dbObstruction_destroy $obstruction }
+    foreach net $::trunk_held_nets { $net clearSpecial }
+    puts "trunk hold: [llength $::trunk_hold_obstructions] obstructions removed"
+    set ::trunk_hold_obstructions {}
+    set ::trunk_held_nets {}
+}
+
+# Stored pin access points of earlier router sessions; a session that sees a different set of
+# routed pins crashed in its write-back with them in place
+proc trunk_clear_access_points {block} {
+    set count 0
+    foreach access [$block getAccessPoints] {
+        odb::dbAccessPoint_destroy $access
+        incr count
+    }
+    puts "trunk stacks: $count stored access points destroyed"
+}
