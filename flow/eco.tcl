@@ -120,10 +120,12 @@ if {$trunk_scheme == 1} {
     source flow/trunk_walls.tcl
     trunk_walls_add $block
 }
-# The stacked trunk is held again; its wiring comes back from the routed database, which
-# the repairs leave unchanged on the trunk nets (their cells are locked)
+# The stacked trunk is held again, with its wiring copied from the routed database: the
+# repairs leave the trunk nets' pins as they were (their cells are locked), but the stage
+# reroutes every net whose wire counts as altered
 if {$trunk_scheme == 2} {
     source flow/trunk_stacks.tcl
+    trunk_stacks_import $block $build_dir/6_route.odb
     trunk_clear_access_points $block
     trunk_hold_add $block
 }

@@ -21,12 +21,16 @@ set trunk_landing_half 0.1
 # Largest distance from a pin's centre to its landing track, in um; it keeps the stub inside
 # the rule's pin access (the pin's box grown by 0.25 um)
 set trunk_landing_reach 0.25
+# Free M6 track kept at each end of a landing, in um. The router climbs to M6 beside the
+# landing and enters it along the track from either end (in run R9, 1,427 of 1,430 stubs);
+# where both ends were taken, a stub beside an M5 strap pair climbed 0.4 um off its pin.
+set trunk_landing_lane 0.12
 
 # M6 landings, one per trunk pin: a free M6 track (no reserved-track blockage, no supply and
-# no other landing within the spacing) nearest the pin's centre. Returns a list of
+# no other landing within the spacing, with its lanes) nearest the pin's centre. Returns a list of
 # {iterm net x0 y0 x1 y1}; a pin without a free track is an error.
 proc trunk_landings {block} {
-    global trunk_landing_half trunk_landing_reach
+    global trunk_landing_half trunk_landing_reach trunk_landing_lane
     set tech [[$block getDataBase] getTech]
     set dbu [$block getDefUnits]
     set m6 [$tech findLayer M6]
@@ -35,6 +39,7 @@ proc trunk_landings {block} {
     set spacing [$m6 getSpacing]
     set along [expr {round($trunk_landing_half * $dbu)}]
     set reach [expr {round($trunk_landing_reach * $dbu)}]
+    set lane [expr {round($trunk_landing_lane * $dbu)}]
     set ys [lsort -integer [[$block findTrackGrid $m6] getGridY]]
 
     # M6 shapes that a landing must keep clear of: reserved tracks and supply
@@ -96,7 +101,7 @@ proc trunk_landings {block} {
                 if {[dict exists $blocked $y]} {
                     foreach span [dict get $blocked $y] {
                         lassign $span b0 b1
-                        if {$b0 < $x1 + $spacing && $b1 > $x0 - $spacing} { set free 0; break }
+                        if {$b0 < $x1 + $lane + $spacing && $b1 > $x0 - $lane - $spacing} { set free 0; break }
                     }
                 }
                 if {$free && ($best eq "" || $distance < $best_distance)} {
@@ -109,7 +114,9 @@ proc trunk_landings {block} {
             }
             # The landing blocks its span on its own track and on the tracks within spacing
             foreach y [list [expr {$best - $pitch}] $best [expr {$best + $pitch}]] {
-                if {abs($y - $best) < $width + $spacing} { dict lappend blocked $y [list $x0 $x1] }
+                if {abs($y - $best) < $width + $spacing} {
+                    dict lappend blocked $y [list [expr {$x0 - $lane}] [expr {$x1 + $lane}]]
+                }
             }
             lappend landings [list $iterm $net $x0 [expr {$best - $half}] $x1 [expr {$best + $half}]]
         }
@@ -153,6 +160,8 @@ proc trunk_stacks_import {block path} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         set wire [odb::dbWire_create $net]
         $wire append [$source_net getWire]
+        # A copied wire counts as altered, and the ECO stage reroutes altered nets
+        $net setWireAltered 0
         incr count
     }
     odb::dbDatabase_destroy $source_db
@@ -177,6 +186,7 @@ proc trunk_hold_add {block} {
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
     foreach net [trunk_nets $block] {
+        if {[$net getWire] eq "NULL"} { error "trunk hold: [$net getName] has no wiring" }
         set rule [$net getNonDefaultRule]
         set boxes {}
         $itr begin [$net getWire]
@@ -231,4 +241,104 @@ proc trunk_clear_access_points {block} {
         incr count
     }
     puts "trunk stacks: $count stored access points destroyed"
+}
+
+# Shapes of a net's wire below M6 as {layer x0 y0 x1 y1}, vias' metal included
+proc trunk_wire_boxes {net} {
+    set boxes {}
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $itr begin [$net getWire]
+    while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                lassign [$shape getViaXY] x y
+                foreach box [$via getBoxes] {
+                    set layer [$box getTechLayer]
+                    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+                    lappend boxes [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                }
+            } else {
+                lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+# Stubs whose wires below M6 leave the rule's reach of their pin
+proc trunk_stubs_astray {block} {
+    global trunk_landing_reach
+    set reach [expr {round($trunk_landing_reach * [$block getDefUnits])}]
+    set astray {}
+    foreach net [$block getNets] {
+        if {![string match trunk_stub_* [$net getName]] || [$net getWire] eq "NULL"} continue
+        set pin [[lindex [$net getITerms] 0] getBBox]
+        foreach box [trunk_wire_boxes $net] {
+            lassign $box layer x0 y0 x1 y1
+            if {[$layer getName] ni {M2 M3 M4 M5}} continue
+            if {$x0 < [$pin xMin] - $reach || $y0 < [$pin yMin] - $reach || $x1 > [$pin xMax] + $reach || $y1 > [$pin yMax] + $reach} {
+                lappend astray $net
+                break
+            }
+        }
+    }
+    return $astray
+}
+
+# A stub that left its pin's reach is routed again inside a ring of minimum-width obstructions
+# on M2 to M5 just within the reach; pieces of the ring that would touch another stub's metal
+# are left out
+set trunk_retry_ring 0.03
+proc trunk_stub_retry {block report} {
+    global trunk_landing_reach trunk_retry_ring
+    set astray [trunk_stubs_astray $block]
+    puts "trunk stacks: [llength $astray] stubs beyond the pin's reach"
+    if {![llength $astray]} { return }
+    set dbu [$block getDefUnits]
+    set tech [[$block getDataBase] getTech]
+    set inner [expr {round(($trunk_landing_reach - $trunk_retry_ring) * $dbu)}]
+    # Metal of the other stubs near the ones to route again
+    set others {}
+    foreach net [$block getNets] {
+        if {![string match trunk_stub_* [$net getName]] || [$net getWire] eq "NULL" || $net in $astray} continue
+        lappend others {*}[trunk_wire_boxes $net]
+    }
+    set obstructions {}
+    foreach net $astray {
+        odb::dbWire_destroy [$net getWire]
+        set pin [[lindex [$net getITerms] 0] getBBox]
+        set wx0 [expr {[$pin xMin] - $inner}]
+        set wy0 [expr {[$pin yMin] - $inner}]
+        set wx1 [expr {[$pin xMax] + $inner}]
+        set wy1 [expr {[$pin yMax] + $inner}]
+        foreach layer_name {M2 M3 M4 M5} {
+            set layer [$tech findLayer $layer_name]
+            set wall [$layer getWidth]
+            set gap [$layer getSpacing]
+            foreach ring [list \
+                [list [expr {$wx0 - $wall}] [expr {$wy0 - $wall}] $wx0 [expr {$wy1 + $wall}]] \
+                [list $wx1 [expr {$wy0 - $wall}] [expr {$wx1 + $wall}] [expr {$wy1 + $wall}]] \
+                [list $wx0 [expr {$wy0 - $wall}] $wx1 $wy0] \
+                [list $wx0 $wy1 $wx1 [expr {$wy1 + $wall}]]] {
+                lassign $ring rx0 ry0 rx1 ry1
+                set clear 1
+                foreach other $others {
+                    lassign $other other_layer ox0 oy0 ox1 oy1
+                    if {$other_layer ne $layer} continue
+                    if {$ox0 < $rx1 + $gap && $ox1 > $rx0 - $gap && $oy0 < $ry1 + $gap && $oy1 > $ry0 - $gap} { set clear 0; break }
+                }
+                if {$clear} { lappend obstructions [odb::dbObstruction_create $block $layer $rx0 $ry0 $rx1 $ry1] }
+            }
+        }
+    }
+    puts "trunk stacks: [llength $astray] stubs routed again inside [llength $obstructions] obstructions"
+    detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
+    foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+    puts "trunk stacks: [llength [trunk_stubs_astray $block]] stubs beyond the pin's reach after the second routing"
 }

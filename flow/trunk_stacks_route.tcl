@@ -18,6 +18,46 @@ proc trunk_markers {report} {
     if {$count} { error "trunk stacks: $count markers left in $report" }
 }
 
+# Each stub's guides grow to every global-routing cell within the rule's reach of its pin. The
+# router keeps to its guides where it can, and a pin near the edge of its cell, beside an M5
+# strap pair, found its only free M5 column inside the guide beyond the strap: in run R9, 11
+# stubs climbed there, 0.4 um off the pin, while free columns lay within reach on the other side
+proc trunk_stub_guides {block} {
+    global trunk_landing_reach
+    set dbu [$block getDefUnits]
+    set reach [expr {round($trunk_landing_reach * $dbu)}]
+    set grid_x [[$block getGCellGrid] getGridX]
+    set grid_y [[$block getGCellGrid] getGridY]
+    set step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+    set step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+    set die [$block getDieArea]
+    set grown 0
+    foreach net [$block getNets] {
+        if {![string match trunk_stub_* [$net getName]]} continue
+        set pin [[lindex [$net getITerms] 0] getBBox]
+        set x0 [expr {max([$die xMin], ([$pin xMin] - $reach) / $step_x * $step_x)}]
+        set y0 [expr {max([$die yMin], ([$pin yMin] - $reach) / $step_y * $step_y)}]
+        set x1 [expr {min([$die xMax], (([$pin xMax] + $reach) / $step_x + 1) * $step_x)}]
+        set y1 [expr {min([$die yMax], (([$pin yMax] + $reach) / $step_y + 1) * $step_y)}]
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide isCongested] [$guide isJumper] \
+                [$guide isConnectedToTerm] [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        }
+        $net clearGuides
+        foreach entry $guides {
+            lassign $entry layer via congested jumper term gx0 gy0 gx1 gy1
+            set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect $gx0 $gy0 $gx1 $gy1] $congested]
+            if {$jumper} { $guide setIsJumper 1 }
+            if {$term} { $guide setIsConnectedToTerm 1 }
+        }
+        incr grown
+    }
+    puts "trunk stacks: guides of $grown stubs grown to the pin's reach"
+}
+
 if {$phase eq "stubs"} {
     set landings [trunk_landings $block]
     puts "trunk stacks: [llength $landings] landings"
@@ -48,8 +88,11 @@ if {$phase eq "stubs"} {
     trunk_clear_access_points $block
     set_global_routing_layer_adjustment M2-M7 0.25
     global_route -verbose
+    trunk_stub_guides $block
     detailed_route -output_drc $report_dir/6_trunk_stubs_drc.rpt -droute_end_iter 20 -verbose 1
     trunk_markers $report_dir/6_trunk_stubs_drc.rpt
+    trunk_stub_retry $block $report_dir/6_trunk_stubs_retry_drc.rpt
+    if {[file exists $report_dir/6_trunk_stubs_retry_drc.rpt]} { trunk_markers $report_dir/6_trunk_stubs_retry_drc.rpt }
     write_db $build_dir/6_trunk_stubs.odb
     exit
 }
@@ -64,6 +107,25 @@ puts "trunk stacks: [llength $stubs] stubs"
 
 # 2. Tops: the landings become block pins of their trunk nets, routed on M6 and M7 only
 set trunk_names [dict create]
+# A stub climbs to M6 beside its landing and runs into it along the track. That piece of M6
+# becomes part of the landing, so that the tops see it: in run R9 the tops of four trunk nets
+# crossed such pieces of the trunk net on the other side of a buffer (four shorts).
+foreach entry $stubs {
+    lassign $entry stub net bterm iterm
+    set bpin [lindex [$bterm getBPins] 0]
+    set box [$bterm getBBox]
+    set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+    foreach shape [trunk_wire_boxes $stub] {
+        lassign $shape layer sx0 sy0 sx1 sy1
+        if {[$layer getName] ne "M6"} continue
+        set x0 [expr {min($x0, $sx0)}]; set y0 [expr {min($y0, $sy0)}]
+        set x1 [expr {max($x1, $sx1)}]; set y1 [expr {max($y1, $sy1)}]
+    }
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $m6 $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus FIRM
+}
 foreach entry $stubs {
     lassign $entry stub net bterm iterm
     $bterm disconnect
