@@ -107,24 +107,22 @@ puts "trunk stacks: [llength $stubs] stubs"
 
 # 2. Tops: the landings become block pins of their trunk nets, routed on M6 and M7 only
 set trunk_names [dict create]
-# A stub climbs to M6 beside its landing and runs into it along the track. That piece of M6
-# becomes part of the landing, so that the tops see it: in run R9 the tops of four trunk nets
-# crossed such pieces of the trunk net on the other side of a buffer (four shorts).
+# A stub climbs to M6 beside its landing and runs into it along the track. Its M6 and M7
+# metal joins the landing's pin as further shapes, so that the tops see it: in run R9 the tops
+# of four trunk nets crossed such pieces of the trunk net on the other side of a buffer (four
+# shorts). A single box over the landing and its stub spanned two tracks where a stub ran on
+# another one, and the landing drawn along its middle missed both (one open net, run F7).
+set landing_boxes [dict create]
 foreach entry $stubs {
     lassign $entry stub net bterm iterm
     set bpin [lindex [$bterm getBPins] 0]
     set box [$bterm getBBox]
-    set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+    dict set landing_boxes [$stub getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     foreach shape [trunk_wire_boxes $stub] {
         lassign $shape layer sx0 sy0 sx1 sy1
-        if {[$layer getName] ne "M6"} continue
-        set x0 [expr {min($x0, $sx0)}]; set y0 [expr {min($y0, $sy0)}]
-        set x1 [expr {max($x1, $sx1)}]; set y1 [expr {max($y1, $sy1)}]
+        if {[$layer getName] ni {M6 M7}} continue
+        odb::dbBox_create $bpin $layer $sx0 $sy0 $sx1 $sy1
     }
-    odb::dbBPin_destroy $bpin
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $m6 $x0 $y0 $x1 $y1
-    $bpin setPlacementStatus FIRM
 }
 foreach entry $stubs {
     lassign $entry stub net bterm iterm
@@ -158,13 +156,13 @@ foreach entry $stubs {
     set stub_wire [[$stub_block findNet [$stub getName]] getWire]
     if {$stub_wire eq "NULL"} { error "trunk stacks: [$stub getName] was not routed" }
     if {[$net getWire] eq "NULL"} { error "trunk stacks: [$net getName] was not routed" }
-    set box [$bterm getBBox]
+    lassign [dict get $landing_boxes [$stub getName]] lx0 ly0 lx1 ly1
     set encoder [odb::dbWireEncoder]
     $encoder append [$net getWire]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set y [expr {($ly0 + $ly1) / 2}]
     $encoder newPath $m6 ROUTED
-    $encoder addPoint [expr {[$box xMin] + $half}] $y
-    $encoder addPoint [expr {[$box xMax] - $half}] $y
+    $encoder addPoint [expr {$lx0 + $half}] $y
+    $encoder addPoint [expr {$lx1 - $half}] $y
     $encoder end
     [$net getWire] append $stub_wire
 }
