@@ -20,7 +20,7 @@ if {$trunk_scheme == 1} { trunk_walls_add [ord::get_db_block] }
 # while the other nets are routed
 if {$trunk_scheme == 2} {
     write_db $build_dir/6_trunk_in.odb
-    foreach phase {stubs tops} {
+    foreach phase {stubs retry tops} {
         set ::env(TRUNK_PHASE) $phase
         exec openroad -no_init -threads $threads -exit flow/trunk_stacks_route.tcl > $build_dir/logs/6_trunk_$phase.log 2>@1
     }

@@ -1,11 +1,12 @@
 # Trunk sessions of TRUNK_SCHEME=2 (see flow/trunk_stacks.tcl), run by flow/route.tcl on a
 # scratch copy of its database, one process each (TRUNK_PHASE): "stubs" writes
-# $build_dir/6_trunk_stubs.odb; "tops" routes the tops, joins them to the stubs and writes
-# $build_dir/6_trunk.odb, whose trunk nets carry the joined wiring (the rest of that database
-# is not used). A second global and detailed routing in one process took the pins of the first.
+# $build_dir/6_trunk_stubs.odb, "retry" routes astray stubs again in it, and "tops" routes the
+# tops, joins them to the stubs and writes $build_dir/6_trunk.odb, whose trunk nets carry the
+# joined wiring (the rest of that database is not used). A second global and detailed routing
+# in one process took the pins of the first.
 source flow/setup.tcl
 set phase $::env(TRUNK_PHASE)
-if {$phase ni {stubs tops}} { error "TRUNK_PHASE must be stubs or tops, not $phase" }
+if {$phase ni {stubs retry tops}} { error "TRUNK_PHASE must be stubs, retry or tops, not $phase" }
 load_stage [expr {$phase eq "stubs" ? "$build_dir/6_trunk_in.odb" : "$build_dir/6_trunk_stubs.odb"}]
 source $build_dir/rule_set.tcl
 source flow/trunk_stacks.tcl
@@ -91,6 +92,14 @@ if {$phase eq "stubs"} {
     trunk_stub_guides $block
     detailed_route -output_drc $report_dir/6_trunk_stubs_drc.rpt -droute_end_iter 20 -verbose 1
     trunk_markers $report_dir/6_trunk_stubs_drc.rpt
+    write_db $build_dir/6_trunk_stubs.odb
+    exit
+}
+
+# 1b. Stubs that left their pin's reach, routed again in a process of their own: a second
+# detailed routing in the stubs process gave back the first one's wires (run R10)
+if {$phase eq "retry"} {
+    file delete $report_dir/6_trunk_stubs_retry_drc.rpt
     trunk_stub_retry $block $report_dir/6_trunk_stubs_retry_drc.rpt
     if {[file exists $report_dir/6_trunk_stubs_retry_drc.rpt]} { trunk_markers $report_dir/6_trunk_stubs_retry_drc.rpt }
     write_db $build_dir/6_trunk_stubs.odb
