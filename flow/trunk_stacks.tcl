@@ -182,33 +182,12 @@ proc trunk_extra_spacing {rule layer} {
 proc trunk_hold_add {block} {
     set ::trunk_hold_obstructions {}
     set ::trunk_held_nets {}
-    set itr [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
     foreach net [trunk_nets $block] {
         if {[$net getWire] eq "NULL"} { error "trunk hold: [$net getName] has no wiring" }
         set rule [$net getNonDefaultRule]
         set boxes {}
-        $itr begin [$net getWire]
-        while {[$itr getNextPath $path]} {
-            while {[$itr getNextShape $path_shape]} {
-                set shape [$path_shape cget -shape]
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} { set via [$shape getVia] }
-                    lassign [$shape getViaXY] x y
-                    foreach box [$via getBoxes] {
-                        set layer [$box getTechLayer]
-                        if {$layer eq "NULL" || [$layer getName] eq "M1"} continue
-                        lappend boxes [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-                    }
-                } else {
-                    set layer [$shape getTechLayer]
-                    if {[$layer getName] eq "M1"} continue
-                    lappend boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-                }
-            }
+        foreach box [trunk_wire_boxes $net 1] {
+            if {[[lindex $box 0] getName] ne "M1"} { lappend boxes $box }
         }
         foreach box $boxes {
             lassign $box layer x0 y0 x1 y1
@@ -243,8 +222,9 @@ proc trunk_clear_access_points {block} {
     puts "trunk stacks: $count stored access points destroyed"
 }
 
-# Shapes of a net's wire below M6 as {layer x0 y0 x1 y1}, vias' metal included
-proc trunk_wire_boxes {net} {
+# Shapes of a net's wire as {layer x0 y0 x1 y1}, vias' metal included, and their cuts too
+# when cuts is 1
+proc trunk_wire_boxes {net {cuts 0}} {
     set boxes {}
     set itr [odb::dbWirePathItr]
     set path [odb::dbWirePath]
@@ -259,7 +239,7 @@ proc trunk_wire_boxes {net} {
                 lassign [$shape getViaXY] x y
                 foreach box [$via getBoxes] {
                     set layer [$box getTechLayer]
-                    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+                    if {$layer eq "NULL" || (!$cuts && [$layer getType] ne "ROUTING")} continue
                     lappend boxes [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
                         [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
                 }
