@@ -280,7 +280,9 @@ Known limits
 * In runs R5 and R6, 1,103 clock trunk segments lie below M6 outside pin access, most of them via
   stacks that bend within about 0.5 um of a trunk pin. The rule report fails on them, and they stand as
   an open item. They lie on the block's own trunk nets, away from the reserved tracks, which are
-  clear.
+  clear. Two flow schemes that aim at them (``TRUNK_SCHEME=1`` and ``2``) are off by default and
+  not part of release 1.0; the second cut the count to 28 in run R9 and to 6 in run R10 but left
+  router markers round the trunk, so it is not yet a flow that signs off.
 * Hold in the block is met by 3.3 ps at FF (run R5), so a chip-level analysis that reads hold
   inside the block a few ps worse can show misses there.
 

@@ -130,6 +130,32 @@ G7    55ad5ee, clean       global route  default flow (``TRUNK_SCHEME=0``): ever
 R8    8400b83, clean       detailed      R7's placement, walls of 8d939ab: 30,954, 5,177, 4,171 and
       build; route from    route         1,572 markers after passes 0 to 3 (R6: 13,303, 1,517, 904,
       8d939ab                            22); stopped in the fifth pass
+W8    R6's clock stage,    detailed      stacked trunk: 191 two-pin stubs to M6 landings, routed alone:
+      window, cells moved  route         0 outside pin access, 0 markers, 31 s
+W9    W8                   detailed      tops on M6 and M7 between the landings, then the join: 0
+                           route         markers, 0 trunk segments, every trunk net connected
+W10   W9                   detailed      every other net around the held trunk: 0 markers after 6
+                           route         passes, 343 s (W3: 3,081 s on 3 threads), 0 trunk segments
+W11   W10                  detailed      check session with every net regular: 43, 26, 26, 15 markers;
+                           route         0 trunk segments
+W12   W8's input, scripts  detailed      the flow's scripts of 3024122: 0 trunk segments, 0 markers,
+      of 3024122           route         every trunk net connected
+R9    3024122 route stage  GDS,          stacked trunk (``TRUNK_SCHEME=2``) on R8's placement: 28 trunk
+      on R8's global       sign-off      segments, routing stage 63 min (R6: 2 h 14 min); sign-off
+      route                (partial)     fails ``routing`` (148 markers), ``lvs`` (4 shorts) and hold
+                                         (-3.1 ps, 1 endpoint); setup +15.9 ps
+F3    R9's stubs input     stubs         guides grown to the pin's reach: 2 stubs astray (6 segments)
+F4    same                 stubs         landings 0.5 um long: 4 markers left; stopped
+F5    same                 stubs         free track at each end of a landing: the same 2 stubs astray
+F6    F5's stubs           stubs         the 2 astray stubs routed again inside a ring: 0 astray
+F7    F5's stubs           tops          landing widened over its stub's M6: 0 shorts, 1 net open
+F8    R10's stubs          stubs         the astray stubs routed again in a process of their own
+                                         (ed172e2): 0 astray
+R10   d158477 route stage  GDS,          stacked trunk of d158477: 6 trunk segments; ``lvs`` and
+                                         ``slack`` pass (setup +8.2 ps, hold +2.6 ps); ``routing`` 62
+                                         markers at the trunk, ``drc`` 9 markers in its sample
+      on R8's global       sign-off
+      route                (partial)
 ====  ===================  ============  ==============================================================
 
 Records
@@ -145,3 +171,4 @@ Records
 * `Walled trunk pins <r8_trunk_walls.rst>`_ (runs R7, R8, G7 and W1 to W7, and the classes of
   R6's trunk segments)
 * `DRC sample of release 1.0 <d1_drc_seeds.rst>`_ (run D1)
+* `Stacked clock trunk <r9_trunk_stacks.rst>`_ (runs R9, R10, W8 to W12 and F3 to F7)

@@ -95,6 +95,21 @@ with 2):
   rather than climb to M6, so the window kept 306 trunk segments after 21 passes (baseline 169),
   and the full-size run R8 still had 1,572 markers after four passes (R6: 22), so it was stopped
   there. The placement moves alone took the window from 169 to 151. See `runs/r8_trunk_walls.rst`.
+- The second attempt is in the flow behind `TRUNK_SCHEME=2` (off by default): the trunk is
+  routed apart from the other nets. Each trunk pin gets a two-pin stub to an M6 landing right
+  above it, routed alone (a two-pin net climbs straight, where the router bends a whole trunk
+  net's stacks); the trunk nets are then routed on M6 and M7 only between their landings, and
+  the joined wiring is held while every other net is routed. On the window it leaves no trunk
+  segment (baseline 169). At full size, run R9 (the routing stage of commit 3024122 on R8's
+  placement) cut the trunk segments from 1,103 to 28 and the routing stage from 2 h 14 min to
+  63 min, but it is not clean: the sign-off command's `routing` check found 148 router markers
+  around the trunk, `lvs` 4 shorts between trunk nets, and hold missed by 3.1 ps on one scan
+  path. Commits f3a93b1 and d158477 fix the causes found, and run R10 from commit d158477 passed
+  `lvs` and `slack` (setup +8.2 ps, hold +2.6 ps) with 6 trunk segments left, but the `routing`
+  check still found 62 router markers at the trunk and `drc` 9 markers in its sample: the other
+  nets are routed round obstructions that stand in for the trunk's wires, and the router does
+  not keep the end-of-line and corner rules from an obstruction. See
+  `runs/r9_trunk_stacks.rst`.
 
 The hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, boundary SDC) are built by
 `make views` and read back by `make views-readback`. On R5's routed block the LEF read back with
@@ -144,6 +159,7 @@ the `record` check holds the run to the committed figures). After a whole run, `
 copies the built LEF and models into `views/`.
 
 `TRUNK_SCHEME=1` on make's command line turns on the trunk placement and walls of
-`flow/trunk_cells.tcl` and `flow/trunk_walls.tcl`, which are off by default because they miss
-(see the status above). `build/` may be a link to a scratch folder. Every stage writes its database under
+`flow/trunk_cells.tcl` and `flow/trunk_walls.tcl`, and `TRUNK_SCHEME=2` the same placement and
+the stacked trunk of `flow/trunk_stacks.tcl` and `flow/trunk_stacks_route.tcl`; both are off by
+default because they miss (see the status above). `build/` may be a link to a scratch folder. Every stage writes its database under
 `build/fosston_vcs/` and reruns only when the content of its inputs changes.
