@@ -10,10 +10,10 @@
 #   2. tops: each trunk net gets its landings as block pins and is routed on M6 and M7 only;
 #   3. join: stubs, landings (as M6 metal) and tops become the trunk net's wiring.
 # The routing stage copies that wiring into its database and holds it while it routes every
-# other net: a held net is special and invisible to the router, and its shapes from M2 up
-# stand in as obstructions (on M6 and M7 grown by the trunk rule's extra spacing). The router
-# drops the wires of special nets, so the trunk wiring is copied in again afterwards. The ECO
-# stage holds it the same way.
+# other net: a held net is special, with its wiring as special wires that the router keeps its
+# rules from, and its metal on M2 to M5 stands in as obstructions grown for the corner spacing
+# (trunk_hold_add). The router drops the wires of special nets, so the trunk wiring is copied
+# in again afterwards. The ECO stage holds it the same way.
 source flow/trunk_cells.tcl
 
 # Half the landing's length along M6, in um
@@ -27,7 +27,8 @@ set trunk_landing_reach 0.25
 set trunk_landing_lane 0.12
 
 # M6 landings, one per trunk pin: a free M6 track (no reserved-track blockage, no supply and
-# no other landing within the spacing, with its lanes) nearest the pin's centre. Returns a list of
+# no other landing within the spacing, with its lanes) nearest the pin's centre, clear of the
+# landings on the tracks beside it where one is. Returns a list of
 # {iterm net x0 y0 x1 y1}; a pin without a free track is an error.
 proc trunk_landings {block} {
     global trunk_landing_half trunk_landing_reach trunk_landing_lane
@@ -82,6 +83,13 @@ proc trunk_landings {block} {
         }
     }
 
+    # Two landings on tracks side by side, with their ends close, break M6's corner spacing
+    # (in run R10, 17 router markers between trunk nets: landings 6 to 10 nm apart at their
+    # corners). A landing takes a track whose neighbours hold no landing within its span, its
+    # lanes and the corner spacing (LEF58_CORNERSPACING, 0.04 um on M6) where it can.
+    set corner [expr {round(0.04 * $dbu)}]
+    set beside [dict create]
+    set ::trunk_landings_beside 0
     set landings {}
     foreach net [trunk_nets $block] {
         foreach iterm [$net getITerms] {
@@ -90,37 +98,49 @@ proc trunk_landings {block} {
             set cy [expr {([$box yMin] + [$box yMax]) / 2}]
             set x0 [expr {$cx - $along}]
             set x1 [expr {$cx + $along}]
+            # A track clear of the landings on the tracks beside it too, else one clear on its own
             set best ""
-            set low [expr {max(0, ($cy - $reach - $first) / $pitch)}]
-            for {set i $low} {$i < [llength $ys]} {incr i} {
-                set y [lindex $ys $i]
-                if {$y > $cy + $reach} break
-                set distance [expr {abs($y - $cy)}]
-                if {$distance > $reach} continue
-                set free 1
-                if {[dict exists $blocked $y]} {
-                    foreach span [dict get $blocked $y] {
-                        lassign $span b0 b1
-                        if {$b0 < $x1 + $lane + $spacing && $b1 > $x0 - $lane - $spacing} { set free 0; break }
+            foreach pass {beside own} {
+                set low [expr {max(0, ($cy - $reach - $first) / $pitch)}]
+                for {set i $low} {$i < [llength $ys]} {incr i} {
+                    set y [lindex $ys $i]
+                    if {$y > $cy + $reach} break
+                    set distance [expr {abs($y - $cy)}]
+                    if {$distance > $reach} continue
+                    set free 1
+                    if {[dict exists $blocked $y]} {
+                        foreach span [dict get $blocked $y] {
+                            lassign $span b0 b1
+                            if {$b0 < $x1 + $lane + $spacing && $b1 > $x0 - $lane - $spacing} { set free 0; break }
+                        }
+                    }
+                    if {$free && $pass eq "beside" && [dict exists $beside $y]} {
+                        foreach span [dict get $beside $y] {
+                            lassign $span b0 b1
+                            if {$b0 < $x1 + $lane + $corner && $b1 > $x0 - $lane - $corner} { set free 0; break }
+                        }
+                    }
+                    if {$free && ($best eq "" || $distance < $best_distance)} {
+                        set best $y
+                        set best_distance $distance
                     }
                 }
-                if {$free && ($best eq "" || $distance < $best_distance)} {
-                    set best $y
-                    set best_distance $distance
-                }
+                if {$best ne ""} break
+                incr ::trunk_landings_beside
             }
             if {$best eq ""} {
                 error "trunk landing: no free M6 track within reach of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
             }
-            # The landing blocks its span on its own track and on the tracks within spacing
-            foreach y [list [expr {$best - $pitch}] $best [expr {$best + $pitch}]] {
-                if {abs($y - $best) < $width + $spacing} {
-                    dict lappend blocked $y [list [expr {$x0 - $lane}] [expr {$x1 + $lane}]]
-                }
+            # The landing blocks its span with its lanes on its own track, and keeps the tracks
+            # beside it clear for the other landings where it can
+            dict lappend blocked $best [list [expr {$x0 - $lane}] [expr {$x1 + $lane}]]
+            foreach y [list [expr {$best - $pitch}] [expr {$best + $pitch}]] {
+                dict lappend beside $y [list [expr {$x0 - $lane}] [expr {$x1 + $lane}]]
             }
             lappend landings [list $iterm $net $x0 [expr {$best - $half}] $x1 [expr {$best + $half}]]
         }
     }
+    puts "trunk landing: [llength $landings] landings, $::trunk_landings_beside of them beside another one's span"
     return $landings
 }
 
@@ -168,45 +188,66 @@ proc trunk_stacks_import {block path} {
     puts "trunk stacks: wiring of $count trunk nets copied from $path"
 }
 
-# Extra spacing of a net's rule on a layer over the layer's own
-proc trunk_extra_spacing {rule layer} {
-    if {$rule eq "NULL"} { return 0 }
-    set layer_rule [$rule getLayerRule $layer]
-    if {$layer_rule eq "NULL"} { return 0 }
-    return [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
-}
+# Corner spacing of M2 to M5 in um (LEF58_CORNERSPACING of the platform's technology LEF): the
+# router keeps it from the wires that it routes, but not from shapes that it holds fixed
+set trunk_corner_spacing {M2 0.02 M3 0.02 M4 0.04 M5 0.04}
 
-# Hold the trunk wiring: obstructions for its shapes from V1 up (metal on M6 and M7 grown by
-# the rule's extra spacing; below M6 the trunk is only its stacks, with the default spacing),
-# and the trunk nets special and without guides
+# Hold the trunk wiring while the other nets are routed. Each trunk net becomes special, with
+# its wiring as special wires: the router then keeps the spacing, end-of-line and cut rules
+# from them as it does from the supply grid (obstructions in their place, in run R10, kept only
+# plain spacing, and left 44 markers). The router keeps no corner spacing from any fixed shape
+# (a window run with the trunk as special wires left two corner-spacing markers on M3), so the
+# trunk's metal on M2 to M5 is also an obstruction grown by the corner spacing less the layer's
+# spacing. Returns nothing; trunk_hold_remove undoes it.
 proc trunk_hold_add {block} {
+    global trunk_corner_spacing
     set ::trunk_hold_obstructions {}
     set ::trunk_held_nets {}
+    set dbu [$block getDefUnits]
+    set shapes 0
     foreach net [trunk_nets $block] {
         if {[$net getWire] eq "NULL"} { error "trunk hold: [$net getName] has no wiring" }
-        set rule [$net getNonDefaultRule]
-        set boxes {}
-        foreach box [trunk_wire_boxes $net 1] {
-            if {[[lindex $box 0] getName] ne "M1"} { lappend boxes $box }
+        set swire [odb::dbSWire_create $net ROUTED]
+        set itr [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        $itr begin [$net getWire]
+        while {[$itr getNextPath $path]} {
+            while {[$itr getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    lassign [$shape getViaXY] x y
+                    odb::dbSBox_create $swire $via $x $y NONE
+                } else {
+                    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                }
+                incr shapes
+            }
         }
-        foreach box $boxes {
+        foreach box [trunk_wire_boxes $net] {
             lassign $box layer x0 y0 x1 y1
-            set extra 0
-            if {[$layer getName] in {M6 M7}} { set extra [trunk_extra_spacing $rule $layer] }
+            if {![dict exists $trunk_corner_spacing [$layer getName]]} continue
+            set grow [expr {round([dict get $trunk_corner_spacing [$layer getName]] * $dbu) - [$layer getSpacing]}]
+            if {$grow <= 0} continue
             lappend ::trunk_hold_obstructions [odb::dbObstruction_create $block $layer \
-                [expr {$x0 - $extra}] [expr {$y0 - $extra}] [expr {$x1 + $extra}] [expr {$y1 + $extra}]]
+                [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
         }
         $net clearGuides
         $net setSpecial
         lappend ::trunk_held_nets $net
     }
-    puts "trunk hold: [llength $::trunk_held_nets] trunk nets, [llength $::trunk_hold_obstructions] obstructions"
+    puts "trunk hold: [llength $::trunk_held_nets] trunk nets as $shapes special shapes, [llength $::trunk_hold_obstructions] corner obstructions"
 }
 
 proc trunk_hold_remove {} {
     foreach obstruction $::trunk_hold_obstructions { odb::dbObstruction_destroy $obstruction }
-    foreach net $::trunk_held_nets { $net clearSpecial }
-    puts "trunk hold: [llength $::trunk_hold_obstructions] obstructions removed"
+    foreach net $::trunk_held_nets {
+        foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+        $net clearSpecial
+    }
+    puts "trunk hold: special wiring of [llength $::trunk_held_nets] nets and [llength $::trunk_hold_obstructions] obstructions removed"
     set ::trunk_hold_obstructions {}
     set ::trunk_held_nets {}
 }

@@ -121,18 +121,25 @@ set trunk_names [dict create]
 # of four trunk nets crossed such pieces of the trunk net on the other side of a buffer (four
 # shorts). A single box over the landing and its stub spanned two tracks where a stub ran on
 # another one, and the landing drawn along its middle missed both (one open net, run F7).
+# A pin has no cut shapes, so a stub's V6 cuts stand in as obstructions: in run R10 a top
+# dropped a V6 32 nm from its stub's V6, under the stub's M7 (one cut-spacing marker).
 set landing_boxes [dict create]
+set cut_obstructions {}
 foreach entry $stubs {
     lassign $entry stub net bterm iterm
     set bpin [lindex [$bterm getBPins] 0]
     set box [$bterm getBBox]
     dict set landing_boxes [$stub getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    foreach shape [trunk_wire_boxes $stub] {
+    foreach shape [trunk_wire_boxes $stub 1] {
         lassign $shape layer sx0 sy0 sx1 sy1
+        if {[$layer getName] eq "V6"} {
+            lappend cut_obstructions [odb::dbObstruction_create $block $layer $sx0 $sy0 $sx1 $sy1]
+        }
         if {[$layer getName] ni {M6 M7}} continue
         odb::dbBox_create $bpin $layer $sx0 $sy0 $sx1 $sy1
     }
 }
+puts "trunk stacks: [llength $cut_obstructions] V6 cuts of stubs held as obstructions"
 foreach entry $stubs {
     lassign $entry stub net bterm iterm
     $bterm disconnect
@@ -152,6 +159,7 @@ set_routing_layers -signal M6-M7 -clock M6-M7
 global_route -verbose
 detailed_route -output_drc $report_dir/6_trunk_tops_drc.rpt -droute_end_iter 20 -verbose 1
 trunk_markers $report_dir/6_trunk_tops_drc.rpt
+foreach obstruction $cut_obstructions { odb::dbObstruction_destroy $obstruction }
 
 # 3. Join: the router drops the wires of special nets, so the stubs come from the stub
 # session's database. Each landing was a pin to both sessions and becomes M6 metal of the
