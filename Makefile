@@ -5,9 +5,11 @@ BUILD_DIR        ?= build/$(DESIGN)
 RTL_FILES        ?= $(sort $(wildcard rtl/*.sv))
 BANK_QUEUE_DEPTH ?= 8
 THREADS          ?= 8
-# TRUNK_SCHEME=1 places the trunk cells clear of the supply and walls their pins for routing;
-# TRUNK_SCHEME=2 places them so and routes the trunk as straight stacks to M6 and M7
-TRUNK_SCHEME     ?= 0
+# Clock trunk scheme. 2 (the default) places the trunk cells clear of the supply and apart,
+# and routes the trunk as straight stacks to M6 and M7 apart from the other nets; 0 is release
+# 1.0's flow, whose router leaves trunk wires below M6; 1 walls the trunk pins for routing (it
+# misses, and stays for the record)
+TRUNK_SCHEME     ?= 2
 
 export FLOW_HOME
 export BUILD_DIR RTL_FILES BANK_QUEUE_DEPTH THREADS TRUNK_SCHEME

@@ -8,7 +8,7 @@ file mkdir $report_dir
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 # Clock trunk scheme: 0 the tree as built, 1 trunk cells moved and walls round their pins,
 # 2 trunk cells moved and the trunk routed as straight stacks (flow/trunk_stacks.tcl)
-set trunk_scheme [expr {[info exists ::env(TRUNK_SCHEME)] ? $::env(TRUNK_SCHEME) : 0}]
+set trunk_scheme [expr {[info exists ::env(TRUNK_SCHEME)] ? $::env(TRUNK_SCHEME) : 2}]
 if {$trunk_scheme ni {0 1 2}} { error "TRUNK_SCHEME must be 0, 1 or 2, not $trunk_scheme" }
 
 # Libraries

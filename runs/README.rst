@@ -152,10 +152,22 @@ F7    F5's stubs           tops          landing widened over its stub's M6: 0 s
 F8    R10's stubs          stubs         the astray stubs routed again in a process of their own
                                          (ed172e2): 0 astray
 R10   d158477 route stage  GDS,          stacked trunk of d158477: 6 trunk segments; ``lvs`` and
-                                         ``slack`` pass (setup +8.2 ps, hold +2.6 ps); ``routing`` 62
-                                         markers at the trunk, ``drc`` 9 markers in its sample
-      on R8's global       sign-off
-      route                (partial)
+      on R8's global       sign-off      ``slack`` pass (setup +8.2 ps, hold +2.6 ps); ``routing`` 62
+      route                (partial)     markers at the trunk, ``drc`` 9 markers in its sample
+W13   W12's input, trunk   detailed      other nets around the trunk held as special wires: 0 markers
+      of W12               route         in 299 s; the router's checker finds 4 corner markers between
+                                         landings on M6 and 2 between the trunk and other nets on M3
+F9    R10's trunk          checker       the router's checker on R10's trunk alone: 17 corner markers
+      database                           between landings on M6, 1 V6 cut marker, 5 on one stub's M3
+W14   W12's input,         detailed      the scheme of 2f26a9b: 0 markers after routing; the checker
+      2f26a9b scripts      route         finds 46, none at the trunk, all of W3's kinds (W3: 58)
+F10   R10's trunk input,   tops          the trunk phases of 2f26a9b at full size: 0 landings beside
+      2f26a9b scripts                    another's span, 1 astray stub routed again (0 left); the
+                                         checker finds only F9's 5 markers on one stub's M3
+R11   2f26a9b, clean       GDS,          whole ``make signoff`` with ``TRUNK_SCHEME=2``: 0 trunk
+      checkout             sign-off      segments; the sign-off command passes 28 checks and fails
+                                         only ``rebuilt`` (the models changed); setup +13.7 ps, hold
+                                         +2.6 ps, skew 60.9 ps, insertion 306.5 ps
 ====  ===================  ============  ==============================================================
 
 Records
@@ -171,4 +183,5 @@ Records
 * `Walled trunk pins <r8_trunk_walls.rst>`_ (runs R7, R8, G7 and W1 to W7, and the classes of
   R6's trunk segments)
 * `DRC sample of release 1.0 <d1_drc_seeds.rst>`_ (run D1)
-* `Stacked clock trunk <r9_trunk_stacks.rst>`_ (runs R9, R10, W8 to W12 and F3 to F7)
+* `Stacked clock trunk <r9_trunk_stacks.rst>`_ (runs R9, R10, W8 to W12 and F3 to F8)
+* `Held trunk and the release 1.1 runs <r11_trunk_hold.rst>`_ (runs W13, W14, F9, F10 and R11)

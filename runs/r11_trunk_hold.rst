@@ -1,0 +1,66 @@
+Held trunk and the release 1.1 runs (runs W13, W14, F9, F10 and R11)
+=====================================================================
+
+The third full-size attempt at the clock trunk rule. The stacked trunk of run R10 left 62 router
+markers where other nets met the trunk, because the trunk was held by obstructions while the
+other nets were routed, and the router keeps only plain spacing from an obstruction. This
+attempt holds the trunk in a form that the router keeps its rules from, and removes the causes of
+the markers between trunk nets. The scripts are those of commit 2f26a9b.
+
+Window runs and probes
+----------------------
+
+The window is the one of runs W8 to W12 (x 90 to 120 um, y 60 to 120 um of the placed block of
+run R8, 65 trunk nets with 191 pins); the router's checker (``drt::check_drc``) judged each
+result. The window's own baseline, run W3 (the stock flow on the same window), leaves 58 checker
+markers that come from the crop (single-net markers on M2 beside the rails, a few corner markers
+between signal nets).
+
+* W13: W12's trunk, held as special wires (each trunk net special, its wiring copied into special
+  wires) while the other nets were routed: 0 router markers after routing, 299 s on 4 threads.
+  The checker found 49 markers: 4 corner-spacing markers between landings of different trunk
+  nets on tracks side by side on M6 (6 to 10 nm between their corners), 2 corner-spacing markers
+  between the trunk and other nets on M3, and the rest of W3's kinds. With the trunk still held
+  as special wires, the checker found neither corner marker (43 markers): the router keeps no
+  corner spacing from fixed shapes, special wires or obstructions alike, while it keeps spacing,
+  end-of-line and cut rules from special wires.
+* F9: the checker on R10's trunk database alone (the tops session's output, no other net routed):
+  17 corner-spacing markers between landings on M6 (R10's 17), 1 V6 cut-spacing marker where a
+  top dropped a V6 32 nm from its stub's V6 under the stub's M7 (R10's one), and 5 markers on one
+  stub's M3, on a single net, which R10's sign-off `routing` check did not list.
+* The fixes of 2f26a9b: the trunk is held as special wires, with its M2 to M5 metal also held as
+  obstructions grown by the layer's corner spacing less its spacing (2 nm on M2 and M3, 16 nm on
+  M4 and M5, LEF58_CORNERSPACING of the platform's technology LEF); a landing takes an M6 track
+  whose neighbouring tracks hold no other landing within its span, its lanes and 0.04 um where
+  one exists; the stubs' V6 cuts are obstructions while the tops are routed.
+* W14: the window through the scripts of 2f26a9b (stubs 66 s, astray-stub phase 15 s, tops
+  121 s, other nets 395 s, 4 threads): 0 router markers; the checker found 46 markers, none on a
+  trunk net except W3's single-net M2 kind, and one corner marker on M2 between a leaf clock net
+  (not a trunk net) and a signal net, as in W3.
+* F10: the trunk phases of 2f26a9b at full size on R10's trunk input (4 threads): 1,430 landings,
+  none of them beside another landing's span; 1 stub astray after the first routing and 0 after
+  the astray-stub phase; 8 stub V6 cuts held in the tops session; the checker on the trunk
+  database found only F9's 5 markers on one stub's M3.
+
+Run R11
+-------
+
+A clean clone of commit 2f26a9b, an empty build folder, ``make signoff THREADS=8 TRUNK_SCHEME=2
+SIGNOFF_FLAGS=--record`` on cores 0 to 7 (started 01:09:40; synthesis written 01:11:35, global
+routing 01:42:51, GDS 03:02:12). Stages through global routing were byte for byte R8's.
+
+* Routing stage 56 min (R6: 2 h 14 min): stubs 251 s, astray stubs 268 s (1 routed again, 0
+  left), tops 519 s, the other nets around the held trunk 38.6 min, 0 router markers at the end.
+  The rule report on the routed database: 0 clock trunk segments below M6.
+* ECO stage 21.7 min: at its start setup +13.7 ps, hold +2.6 ps, scan-path hold -0.9 ps (the
+  flow's own view), shift hold +7.4 ps; it added one cell.
+* The sign-off command: 28 checks passed, among them `routing`, `lvs`, `drc`, `slack` (setup
+  +13.7 ps, hold +2.6 ps), `ir`, `clocks`, `rtl`, `bench`, `coverage` and `mutants`; `rebuilt`
+  failed, since the committed models were R5's and the clock pins' timing changed (344 entries
+  of the SS model, 347 of the FF model; the LEF is unchanged); `record` wrote the run's figures.
+* The project's checks: rule report PASS with 0 trunk segments below M6 (R6: 1,103), clock
+  report PASS (core skew 60.9 ps at SS, insertion 306.5 ps; fabric 19.1 ps), cell report PASS,
+  scan shift 8 of 8 chains, four-state reset check PASS, view readback PASS.
+
+R11's models and figures are committed as the views and ``runs/signoff.csv`` that a clean run of
+the next commit must rebuild and hold.

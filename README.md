@@ -114,8 +114,10 @@ with 2):
 The hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, boundary SDC) are built by
 `make views` and read back by `make views-readback`. On R5's routed block the LEF read back with
 no difference (158 pins, 1,360 reserved tracks) and the SS model with its 368 port checks within
-0.32 ps. The LEF and both models under `views/` are R5's, and sign-off's `rebuilt` check held
-them equal to the views of R5's build and again to those that R6 built from the release commit.
+0.32 ps. The LEF and both models under `views/` are those of run R11 (the stacked trunk): the
+LEF is R5's unchanged, and the models differ from R5's on the clock pins' timing and the trunk's
+wire (`clk_core` input capacitance 2.56 fF against 2.47 fF at SS). Release 1.0's run R6 held R5's
+models equal to its own rebuild.
 
 Where `signoff` cannot judge a target, the project's own scripts stand in: the clock report
 (skew, insertion delay and each macro clock pin's lead), the cell report (SLVT share, utilization
@@ -158,8 +160,8 @@ with the project's own checks
 the `record` check holds the run to the committed figures). After a whole run, `make views-commit`
 copies the built LEF and models into `views/`.
 
-`TRUNK_SCHEME=1` on make's command line turns on the trunk placement and walls of
-`flow/trunk_cells.tcl` and `flow/trunk_walls.tcl`, and `TRUNK_SCHEME=2` the same placement and
-the stacked trunk of `flow/trunk_stacks.tcl` and `flow/trunk_stacks_route.tcl`; both are off by
-default because they miss (see the status above). `build/` may be a link to a scratch folder. Every stage writes its database under
+The clock trunk is routed by the stacked-trunk scheme (`TRUNK_SCHEME=2`, the default since
+release 1.1; `flow/trunk_stacks.tcl` and `flow/trunk_stacks_route.tcl`). `TRUNK_SCHEME=0` on
+make's command line gives release 1.0's flow, and `TRUNK_SCHEME=1` the walled trunk pins of
+`flow/trunk_walls.tcl`, which misses (see the status above). `build/` may be a link to a scratch folder. Every stage writes its database under
 `build/fosston_vcs/` and reruns only when the content of its inputs changes.
