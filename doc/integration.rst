@@ -251,9 +251,11 @@ M5, on a model whose ``stat_valid`` setup arcs are 25 ps short (as a driver on t
 makes them), and on views that are not there.
 
 On the routed block of run R5 the LEF read back with no difference (158 pins, 1,360 reserved
-tracks) and the SS model with every one of its 368 port checks within 1 ps (the worst 0.32 ps).
-The LEF and the SS and FF models of R5 are committed under ``views/``, and every whole sign-off
-run holds them equal to the views that it rebuilds.
+tracks) and the SS model with every one of its 368 port checks within 1 ps (the worst 0.32 ps);
+on run R11's block, the same with a worst difference of 0.32 ps. The LEF and the SS and FF models
+under ``views/`` are R11's (the stacked trunk, the default flow since commit 9680ac9): the LEF is
+R5's unchanged, and the models differ from R5's on the clock pins' timing and the trunk's wire.
+Every whole sign-off run holds them equal to the views that it rebuilds.
 
 Release 1.0 is commit 3b1c87b, and it is not signed off. Run R6 built it from a clean checkout
 with ``make signoff``: its databases' reports equal R5's byte for byte, and the sign-off command
@@ -261,6 +263,14 @@ gave SIGNOFF PASS with the ``record`` check holding it to R5's figures and the `
 holding the committed views equal to the ones it wrote, so every R5 figure in these notes is also
 the release's. The project's rule report fails on the clock trunk rule (see the known limits), and
 the block counts as signed off only when that report passes as well.
+
+Commit 9680ac9 makes the stacked trunk the default flow. Run R11, a whole ``make signoff`` of a
+clean clone of 2f26a9b (the same flow) with ``TRUNK_SCHEME=2``, left no trunk segment below M6
+and passed every check of the sign-off command except ``rebuilt``, which compared its new models
+with R5's, and every project check. Its figures differ from R5's: setup +13.7 ps, hold +2.6 ps,
+core skew 60.9 ps and insertion delay 306.5 ps. The release run of 9680ac9 (``make signoff
+SIGNOFF_FLAGS=--release`` of a clean checkout) is the one that would sign it off; until that run
+passes, no release of the block is signed off.
 
 Known limits
 ------------
@@ -276,15 +286,15 @@ Known limits
   cross the block's edge. ASAP7 has no antenna rules.
 * The sign-off DRC checks a sample of the die's 325 windows. Release 1.0's GDS was checked on
   162 of them (run R6 and six further draws, run D1), with no marker outside the classes that
-  stock blocks break too. The other windows were not checked by the deck.
-* In runs R5 and R6, 1,103 clock trunk segments lie below M6 outside pin access, most of them via
-  stacks that bend within about 0.5 um of a trunk pin. The rule report fails on them, and they stand as
-  an open item. They lie on the block's own trunk nets, away from the reserved tracks, which are
-  clear. Two flow schemes that aim at them (``TRUNK_SCHEME=1`` and ``2``) are off by default and
-  not part of release 1.0; the second cut the count to 28 in run R9 and to 6 in run R10 but left
-  router markers round the trunk, so it is not yet a flow that signs off.
-* Hold in the block is met by 3.3 ps at FF (run R5), so a chip-level analysis that reads hold
-  inside the block a few ps worse can show misses there.
+  stock blocks break too. The other windows were not checked by the deck. For R11's GDS see
+  its record.
+* In release 1.0 (runs R5 and R6), 1,103 clock trunk segments lie below M6 outside pin access,
+  most of them via stacks that bend within about 0.5 um of a trunk pin; the rule report fails on
+  them. They lie on the block's own trunk nets, away from the reserved tracks, which are clear.
+  The stacked trunk (``TRUNK_SCHEME=2``, the default from commit 9680ac9) routes each trunk pin
+  straight up to M6 and the trunk on M6 and M7 only; in run R11 it left none.
+* Hold in the block is met by 2.6 ps at FF (run R11; 3.3 ps in release 1.0), so a chip-level
+  analysis that reads hold inside the block a few ps worse can show misses there.
 
 Pin table
 ---------

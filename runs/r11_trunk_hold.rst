@@ -64,3 +64,40 @@ routing 01:42:51, GDS 03:02:12). Stages through global routing were byte for byt
 
 R11's models and figures are committed as the views and ``runs/signoff.csv`` that a clean run of
 the next commit must rebuild and hold.
+
+Before and after
+----------------
+
+Release 1.0's run R5 (R6 repeated it) against R11. The sign-off figures are from each run's
+``report.json``; skew, insertion, macro leads and trunk segments from the clock and rule
+reports; the SLVT share from the cell report.
+
+================================  ==========================  ==========================
+Figure                            R5 (release 1.0)            R11 (stacked trunk)
+================================  ==========================  ==========================
+Trunk segments below M6           1,103 (rule report fails)   0 (rule report passes)
+Setup, worst at SS                +22.8 ps                    +13.7 ps
+Hold, worst (FF)                  +3.3 ps                     +2.6 ps
+Hold at SS                        +8.5 ps                     +13.8 ps
+Core skew at SS                   55.4 ps                     60.9 ps
+Core insertion delay at SS        290.7 ps                    306.5 ps
+Fabric skew at SS                 14.8 ps                     19.1 ps
+Port skew (sign-off)              28.0 ps                     25.5 ps
+Macro clock leads, ``clk_core``   43.0 to 70.9 ps             43.6 to 71.3 ps
+Macro clock lead, ``clk_fab``     41.5 ps                     47.9 ps
+IR drop VDD / VSS                 1.13% / 1.00%               1.10% / 0.97%
+Power                             78.95 mW                    78.98 mW
+Wire length (M6 / M7)             241,675 um (6,046 / 2,691)  242,784 um (6,933 / 3,102)
+Vias                              471,566                     475,767
+Cells placed (sign-off count)     46,322                      46,315
+Cell area                         6,676.0 um2                 6,675.6 um2
+SLVT share                        0.7%                        0.8%
+Router markers, sign-off          0                           0
+DRC sample (65 windows)           0 beyond stock classes      0 beyond stock classes
+Routing stage                     2 h 14 min (R6)             56 min
+================================  ==========================  ==========================
+
+Setup lost 9.1 ps and insertion delay grew 15.8 ps. The trunk's wire on M6 and M7 grew by
+1,298 um; that longer trunk, with a full via stack at each of its 1,430 pins, is the likely cause,
+but the paths were not traced to show it. Both figures stay inside the specification's targets
+(setup met, insertion at most 350 ps, skew at most 80 ps, leads 30 to 100 ps).

@@ -12,7 +12,7 @@ L-shaped outline, with a 900 MHz core clock, a 625 MHz fabric clock and ten SRAM
 **Release 1.0 is commit 3b1c87b, and it is not signed off.** A whole `make signoff` of a clean
 checkout of it (run R6) gave SIGNOFF PASS from the sign-off command and repeated every figure
 below, but the project's rule report fails on the clock trunk rule (1,103 trunk segments below
-M6), which stands listed in `signoff/pending`. The block counts as signed off only when the
+M6), which stood listed in release 1.0's `signoff/pending`. The block counts as signed off only when the
 sign-off command passes and every one of the project's own checks passes too. Release 1.0 stays
 buildable from commit 3b1c87b.
 
@@ -77,7 +77,7 @@ Release 1.0 is not signed off. The sign-off command gives **SIGNOFF PASS** on th
 applicable), as it did on R5 (29 passed, `record` not applicable because R5 wrote
 `runs/signoff.csv`). The project's own checks pass in both runs (clock report, cell report, scan
 shift through all eight chains, four-state reset check, view readback) except the rule report,
-which fails on the clock trunk rule. That miss stands listed in `signoff/pending` with its figure
+which fails on the clock trunk rule. That miss stood listed in release 1.0's `signoff/pending` with its figure
 and cause, and it makes the recipe of `make signoff` end with status 1 (make itself then exits
 with 2):
 
@@ -110,6 +110,20 @@ with 2):
   nets are routed round obstructions that stand in for the trunk's wires, and the router does
   not keep the end-of-line and corner rules from an obstruction. See
   `runs/r9_trunk_stacks.rst`.
+- The third attempt (commit 2f26a9b) holds the trunk as special wires, which the router keeps its
+  spacing, end-of-line and cut rules from, plus obstructions grown for the corner spacing that it
+  keeps from no fixed shape; it keeps landings of different trunk nets off each other's corners
+  and holds the stubs' V6 cuts while the tops are routed. Run R11, a whole `make signoff` of a
+  clean clone of 2f26a9b with `TRUNK_SCHEME=2`, left 0 trunk segments below M6, and the sign-off
+  command passed 28 checks (`routing`, `lvs`, `drc` and `slack` among them: setup +13.7 ps, hold
+  +2.6 ps) and failed only `rebuilt`, whose committed models were still R5's; every project check
+  passed (core skew 60.9 ps, insertion 306.5 ps). See `runs/r11_trunk_hold.rst`.
+
+Commit 9680ac9 is the candidate for release 1.1: the stacked trunk is the default flow, R11's
+models are under `views/`, its figures are in `runs/signoff.csv`, and `signoff/pending` is empty.
+It is not signed off until a whole `make signoff SIGNOFF_FLAGS=--release` of a clean checkout of it
+gives SIGNOFF PASS with every project check passing; that run had not finished when this was
+written.
 
 The hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, boundary SDC) are built by
 `make views` and read back by `make views-readback`. On R5's routed block the LEF read back with
