@@ -101,3 +101,15 @@ Setup lost 9.1 ps and insertion delay grew 15.8 ps. The trunk's wire on M6 and M
 1,298 um; that longer trunk, with a full via stack at each of its 1,430 pins, is the likely cause,
 but the paths were not traced to show it. Both figures stay inside the specification's targets
 (setup met, insertion at most 350 ps, skew at most 80 ps, leads 30 to 100 ps).
+
+Pictures
+--------
+
+``runs/trunk_r6.png`` and ``runs/trunk_r11.png``, drawn by ``runs/trunk_stacks/trunk_picture.py``
+from each run's final database: macros grey, the clock trunk's M6 wires red and M7 wires blue,
+and trunk runs below M6 longer than 0.5 um black (the rule report also counts shorter ones).
+R6 (release 1.0) has 399 such runs, R11 none.
+
+.. image:: trunk_r6.png
+
+.. image:: trunk_r11.png

@@ -125,6 +125,12 @@ It is not signed off until a whole `make signoff SIGNOFF_FLAGS=--release` of a c
 gives SIGNOFF PASS with every project check passing; that run had not finished when this was
 written.
 
+![Clock trunk of run R11](runs/trunk_r11.png)
+
+The clock trunk of run R11 (drawn by `runs/trunk_stacks/trunk_picture.py`): M6 wires red, M7
+wires blue, macros grey. No trunk wire runs below M6 outside its pins' access; in release 1.0
+(`runs/trunk_r6.png`) 399 runs below M6 longer than 0.5 um are drawn black.
+
 The hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, boundary SDC) are built by
 `make views` and read back by `make views-readback`. On R5's routed block the LEF read back with
 no difference (158 pins, 1,360 reserved tracks) and the SS model with its 368 port checks within
