@@ -65,6 +65,31 @@ routing 01:42:51, GDS 03:02:12). Stages through global routing were byte for byt
 R11's models and figures are committed as the views and ``runs/signoff.csv`` that a clean run of
 the next commit must rebuild and hold.
 
+DRC sample
+----------
+
+As run D1 did for release 1.0, ``signoff run signoff/fosston_vcs.toml --only drc --seed N -j 4``
+(seeds 1 to 6, each with its own ``--out``, cores 8 to 11) ran in R11's checkout and build folder
+on its GDS, and ``runs/drc_seeds/windows.py`` counted the distinct windows.
+
+====================  =======  ===========  ==========  ========================
+Run                   Windows  New windows  Violations  Stock-class markers
+                                                        (not judged)
+====================  =======  ===========  ==========  ========================
+R11 (whole sign-off)  65       65           0           26,419
+seed 1                65       35           0           27,373
+seed 2                65       26           0           25,933
+seed 3                64       11           0           25,514
+seed 4                65       10           0           27,024
+seed 5                65       10           0           25,908
+seed 6                65       4            0           25,948
+====================  =======  ===========  ==========  ========================
+
+The seven draws checked 161 distinct windows of the die's 325, each with no marker outside the
+classes that stock blocks break too. In seed 3's draw the script found 64 distinct window
+centres among 65 window files (two files gave the same centre); the reason was not looked into. Each draw took 848 to 877 s. The other 164 windows were not checked
+by the deck.
+
 Before and after
 ----------------
 
