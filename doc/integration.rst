@@ -286,8 +286,8 @@ Known limits
   cross the block's edge. ASAP7 has no antenna rules.
 * The sign-off DRC checks a sample of the die's 325 windows. Release 1.0's GDS was checked on
   162 of them (run R6 and six further draws, run D1), with no marker outside the classes that
-  stock blocks break too. The other windows were not checked by the deck. For R11's GDS see
-  its record.
+  stock blocks break too. The other windows were not checked by the deck. Run R11's GDS (the
+  stacked trunk) was checked the same way on 161 windows, with the same outcome.
 * In release 1.0 (runs R5 and R6), 1,103 clock trunk segments lie below M6 outside pin access,
   most of them via stacks that bend within about 0.5 um of a trunk pin; the rule report fails on
   them. They lie on the block's own trunk nets, away from the reserved tracks, which are clear.
