@@ -168,6 +168,9 @@ R11   2f26a9b, clean       GDS,          whole ``make signoff`` with ``TRUNK_SCH
       checkout             sign-off      segments; the sign-off command passes 28 checks and fails
                                          only ``rebuilt`` (the models changed); setup +13.7 ps, hold
                                          +2.6 ps, skew 60.9 ps, insertion 306.5 ps
+R12   9680ac9, clean       GDS,          release run (``SIGNOFF_FLAGS=--release``): databases, netlist,
+      checkout             sign-off      views and layout equal R11's (GDS by ``strmcmp``); its
+                                         sign-off was still running when this row was written
 ====  ===================  ============  ==============================================================
 
 Records
@@ -184,4 +187,4 @@ Records
   R6's trunk segments)
 * `DRC sample of release 1.0 <d1_drc_seeds.rst>`_ (run D1)
 * `Stacked clock trunk <r9_trunk_stacks.rst>`_ (runs R9, R10, W8 to W12 and F3 to F8)
-* `Held trunk and the release 1.1 runs <r11_trunk_hold.rst>`_ (runs W13, W14, F9, F10 and R11)
+* `Held trunk and the release 1.1 runs <r11_trunk_hold.rst>`_ (runs W13, W14, F9, F10, R11 and R12)

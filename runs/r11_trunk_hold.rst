@@ -1,5 +1,5 @@
-Held trunk and the release 1.1 runs (runs W13, W14, F9, F10 and R11)
-=====================================================================
+Held trunk and the release 1.1 runs (runs W13, W14, F9, F10, R11 and R12)
+===========================================================================
 
 The third full-size attempt at the clock trunk rule. The stacked trunk of run R10 left 62 router
 markers where other nets met the trunk, because the trunk was held by obstructions while the
@@ -64,6 +64,19 @@ routing 01:42:51, GDS 03:02:12). Stages through global routing were byte for byt
 
 R11's models and figures are committed as the views and ``runs/signoff.csv`` that a clean run of
 the next commit must rebuild and hold.
+
+Run R12, the release run of 9680ac9
+-----------------------------------
+
+A clean clone of commit 9680ac9 (the stacked trunk as the default, R11's views and figures
+committed, ``signoff/pending`` empty), an empty build folder, ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` on cores 0 to 7, started 04:09:40. Every stage's database up to the
+final one, the final netlist and DEF, the routing stage's SPEF (but for its date line) and the
+rebuilt LEF and SS and FF models are byte for byte R11's; the GDS differs only in its date
+records (``strmcmp`` finds no difference). The routing stage took 59 min (global routing
+written 04:38, routed database 05:37) and the ECO 20 min, with the same figures as R11's. The
+sign-off command and the project's checks of R12 were still running when this record was
+written, so its verdict is not given here.
 
 DRC sample
 ----------

@@ -122,8 +122,9 @@ with 2):
 Commit 9680ac9 is the candidate for release 1.1: the stacked trunk is the default flow, R11's
 models are under `views/`, its figures are in `runs/signoff.csv`, and `signoff/pending` is empty.
 It is not signed off until a whole `make signoff SIGNOFF_FLAGS=--release` of a clean checkout of it
-gives SIGNOFF PASS with every project check passing; that run had not finished when this was
-written.
+gives SIGNOFF PASS with every project check passing. That run (R12) was started; its
+databases, netlist, views and layout came out equal to R11's, and its sign-off had not finished
+when this was written.
 
 ![Clock trunk of run R11](runs/trunk_r11.png)
 
