@@ -28,7 +28,8 @@ Serious findings
        round trip.
      - Testbench runs ``reset_core``, ``reset_fab``, ``reset_both`` and ``reset_phase`` (each reset
        alone in mid-traffic, at the minimum length, together and at each release phase), which
-       pass in every whole sign-off (runs R5 and R6: bench 14 of 14), and the crossing unit test.
+       pass in every whole sign-off (release 1.1, run R13: bench 14 of 14; release 1.0, runs R5 and
+       R6: 14 of 14), and the crossing unit test.
    * - DR-2
      - A row holds one source, whose empty status clears its bit. The scheduler reads the zero
        row, a new source's set lands, and the zero-detect then clears the row-active flag. The
@@ -81,14 +82,14 @@ Serious findings
      - medium
      - Rotate and find-first-set share stage 4, and the bank read gets two stages.
      - RTL assertion of at most 9 cycles from pick to credit FIFO write without conflicts
-       (``make assertions-bad`` lowers the bound to 8 and sees it fire in run ``workload``), and setup at SS in sign-off (runs R5 and R6: +22.8
-       ps on the routed block).
+       (``make assertions-bad`` lowers the bound to 8 and sees it fire in run ``workload``), and setup at SS in sign-off (release 1.1, run R13:
+       +13.7 ps on the routed block; release 1.0, runs R5 and R6: +22.8 ps).
    * - DR-8
      - Every flop grows from 0.2916 to 0.3645 um2 after the scan swap, so 9,000 flops add 656 um2
        and push 52% to about 54%.
      - medium
      - The outline is sized from the area after the swap, with the hold buffers counted in.
-     - Floorplan check of the utilization after the swap (run R5: 51.7% of the L, in the frozen
+     - Floorplan check of the utilization after the swap (run R13: 51.7% of the L, in the frozen
        outline).
    * - DR-9
      - Flop clock-to-output of about 44 ps against a macro hold of 55 ps plus 8 ps of
@@ -96,8 +97,9 @@ Serious findings
      - medium
      - Macro clock pins on a tap about 40 ps early, and room in the area budget for two hold
        buffers a macro input.
-     - FF hold after the clock tree, with the hold-buffer count in the run record (run R5: 3,229
-       hold buffers at the tree and 198 at global route, FF hold met by 3.3 ps in sign-off).
+     - FF hold after the clock tree, with the hold-buffer count in the run record (run R13: 3,192
+       hold buffers at the tree and 225 at global route, FF hold slack +2.6 ps in sign-off;
+       release 1.0, run R5: 3,229 and 198, met by 3.3 ps).
    * - DR-10
      - The gaps between reserved tracks (0.224 um on M7, 0.288 um on M6) admit only minimum-width
        straps. At an assumed pitch the bitmap's M7 segments alone drop 10 of 14 mV.
@@ -106,9 +108,10 @@ Serious findings
        over the macros.
      - Static IR drop with the stated macro powers, and the rule report showing no strap on a
        reserved track. Run R1 had single straps and dropped 4.6% and 4.9%. With bundles of
-       minimum-width wires under the M8 and M9 straps, the routed block of runs R5 and R6 drops
-       1.13% on VDD and 1.00% on VSS (an estimate, since the macros draw only their stated powers),
-       and no strap lies on a reserved track.
+       minimum-width wires under the M8 and M9 straps, the routed block of release 1.1 (run R13)
+       drops 1.10% on VDD and 0.97% on VSS (an estimate, since the macros draw only their
+       stated powers; release 1.0, runs R5 and R6: 1.13% and 1.00%), and no strap lies on a
+       reserved track.
 
 Second review
 -------------

@@ -152,10 +152,10 @@ from its own grid, by M9 straps over them or by vias from above, along their len
 their ends, because M9 is thin.
 
 The static drop limit is 2% of the supply on each rail, for the block fed at its M9 pins, with the
-macro powers of the Fosston-VCS specification, section Power grid. The sign-off of the routed
-block of the frozen RTL (run R5, ``ir`` check, 78.9 mW on the bench workload) gives 1.13% on VDD
-(7.9 mV) and 1.00% on VSS (7.0 mV), so the block takes a little over half of the 2% and leaves
-0.87% of the supply to the chip's grid down to the block's M9 pins. The figure rests on the
+macro powers of the Fosston-VCS specification, section Power grid. The sign-off of release 1.1 (run
+R13, ``ir`` check, 79.0 mW on the bench workload) gives 1.10% on VDD (7.7 mV) and 0.97% on VSS (6.8
+mV), so the block takes a little over half of the 2% and leaves 0.90% of the supply to the chip's
+grid down to the block's M9 pins (release 1.0, run R5: 1.13% and 1.00%). The figure rests on the
 typical-only macro models and is an estimate.
 
 Reserved tracks
@@ -184,10 +184,11 @@ Scan and test
 
 The block has eight scan chains of SDFH flops. Chain 0 runs on ``clk_fab`` from ``scan_in[0]`` to
 ``scan_out[0]``, and chains 1 to 7 run on ``clk_core`` from ``scan_in[1:7]`` to ``scan_out[1:7]``.
-In the routed block of run R5 chain 0 holds 314 flops and each ``clk_core`` chain 1,083 or 1,084,
-and the scan shift simulation passes on all eight. The scan report of each build gives the figures. SDFHx1 has only an inverted output, so each chain
-inverts at every flop, and a pattern comes out inverted or not by the parity of the chain's length.
-Chains never mix the two clocks, so they need no lockup latches.
+In the routed block of release 1.1 (run R13) chain 0 holds 314 flops and each ``clk_core`` chain
+1,083 or 1,084, and the scan shift simulation passes on all eight. The scan report of each build
+gives the figures. SDFHx1 has only an inverted output, so each chain inverts at every flop, and a
+pattern comes out inverted or not by the parity of the chain's length. Chains never mix the two
+clocks, so they need no lockup latches.
 
 ==========  ===========  =============  ===============================================
 Mode        ``scan_en``  ``test_mode``  Effect
@@ -250,27 +251,27 @@ slow corner's clock-to-output, which hides hold misses at the chip.
 M5, on a model whose ``stat_valid`` setup arcs are 25 ps short (as a driver on the clock pin
 makes them), and on views that are not there.
 
-On the routed block of run R5 the LEF read back with no difference (158 pins, 1,360 reserved
-tracks) and the SS model with every one of its 368 port checks within 1 ps (the worst 0.32 ps);
-on run R11's block, the same with a worst difference of 0.32 ps. The LEF and the SS and FF models
-under ``views/`` are R11's (the stacked trunk, the default flow since commit 9680ac9): the LEF is
-R5's unchanged, and the models differ from R5's on the clock pins' timing and the trunk's wire.
-Every whole sign-off run holds them equal to the views that it rebuilds.
+On the routed block of run R5 the LEF read back with no difference (158 pins, 1,360 reserved tracks)
+and the SS model with every one of its 368 port checks within 1 ps (the worst 0.32 ps); on the block
+of release 1.1 (run R13), the same with a worst difference of 0.32 ps. The LEF and the SS and FF
+models under ``views/`` were written by run R11 and rebuilt equal by the release run R13 (the
+sign-off command's ``rebuilt`` check); against release 1.0's views the LEF is unchanged, and the
+models differ on the clock pins' timing and the trunk's wire. Every whole sign-off run holds the
+committed views equal to the ones that it rebuilds.
 
-Release 1.0 is commit 3b1c87b, and it is not signed off. Run R6 built it from a clean checkout
-with ``make signoff``: its databases' reports equal R5's byte for byte, and the sign-off command
-gave SIGNOFF PASS with the ``record`` check holding it to R5's figures and the ``rebuilt`` check
-holding the committed views equal to the ones it wrote, so every R5 figure in these notes is also
-the release's. The project's rule report fails on the clock trunk rule (see the known limits), and
-the block counts as signed off only when that report passes as well.
+Release 1.1 is commit 9680ac9, and it is signed off. Its release run R13, ``make signoff
+SIGNOFF_FLAGS=--release`` of a clean checkout from an empty build folder, gave SIGNOFF PASS from
+the sign-off command under its release bars, with the ``record`` check holding it to the
+committed figures and ``rebuilt`` holding the committed views, and every project check passed,
+the rule report with no clock trunk segment below M6. Where these notes give a run's figure,
+they name the run; release 1.1's come from run R13. Against release 1.0: setup +13.7 ps (+22.8 ps),
+hold +2.6 ps at FF (+3.3 ps), core skew 60.9 ps (55.4 ps) and insertion delay 306.5 ps (290.7
+ps).
 
-Commit 9680ac9 makes the stacked trunk the default flow. Run R11, a whole ``make signoff`` of a
-clean clone of 2f26a9b (the same flow) with ``TRUNK_SCHEME=2``, left no trunk segment below M6
-and passed every check of the sign-off command except ``rebuilt``, which compared its new models
-with R5's, and every project check. Its figures differ from R5's: setup +13.7 ps, hold +2.6 ps,
-core skew 60.9 ps and insertion delay 306.5 ps. The release run of 9680ac9 (``make signoff
-SIGNOFF_FLAGS=--release`` of a clean checkout) is the one that would sign it off; until that run
-passes, no release of the block is signed off.
+Release 1.0 is commit 3b1c87b, and it is not signed off. Its release run R6 gave SIGNOFF PASS
+from the sign-off command, but the project's rule report fails on its 1,103 clock trunk segments
+below M6 (see the known limits), and the block counts as signed off only when that report passes
+as well. Release 1.0 stays buildable from commit 3b1c87b with ``make signoff``.
 
 Known limits
 ------------
@@ -284,17 +285,19 @@ Known limits
 * The kit has one set of extraction rules, so the SS, TT and FF SPEF carry the same parasitics.
 * The LEF has no antenna data, so the chip's router cannot see the antenna ratio of the nets that
   cross the block's edge. ASAP7 has no antenna rules.
-* The sign-off DRC checks a sample of the die's 325 windows. Release 1.0's GDS was checked on
-  162 of them (run R6 and six further draws, run D1), with no marker outside the classes that
-  stock blocks break too. The other windows were not checked by the deck. Run R11's GDS (the
-  stacked trunk) was checked the same way on 161 windows, with the same outcome.
+* The sign-off DRC checks a sample of the die's 325 windows. Release 1.1's GDS was checked on 175 of
+  them (run R13's own draw and six more on its GDS, 156 windows, and seven draws on run R11's GDS,
+  which holds the same layout), with no marker outside the classes that stock blocks break too. The
+  other windows were not checked by the deck. Release 1.0's GDS was checked on 162 windows (run R6
+  and six further draws, run D1), with the same outcome.
 * In release 1.0 (runs R5 and R6), 1,103 clock trunk segments lie below M6 outside pin access,
   most of them via stacks that bend within about 0.5 um of a trunk pin; the rule report fails on
   them. They lie on the block's own trunk nets, away from the reserved tracks, which are clear.
-  The stacked trunk (``TRUNK_SCHEME=2``, the default from commit 9680ac9) routes each trunk pin
-  straight up to M6 and the trunk on M6 and M7 only; in run R11 it left none.
-* Hold in the block is met by 2.6 ps at FF (run R11; 3.3 ps in release 1.0), so a chip-level
-  analysis that reads hold inside the block a few ps worse can show misses there.
+  The stacked trunk of release 1.1 (``TRUNK_SCHEME=2``, the default from commit 9680ac9) routes
+  each trunk pin straight up to M6 and the trunk on M6 and M7 only, and leaves none (runs R11
+  and R13).
+* Hold in the block is met with +2.6 ps of slack at FF (run R13; +3.3 ps in release 1.0), so
+  a chip-level analysis that reads hold inside the block a few ps worse can show misses there.
 
 Pin table
 ---------

@@ -31,6 +31,10 @@ R5    04bf6cc RTL,        GDS,       +22.8 / +48.9    0           +3.3 / met    
       c922b21 flow        sign-off   (func, SS)                   (func, FF)
 R6    04bf6cc RTL,        GDS,       +22.8 / +48.9    0           +3.3 / met     0         0      49,874     6,676 (sign-off)
       3b1c87b (release)   sign-off   (func, SS)                   (func, FF)
+R11   04bf6cc RTL,        GDS,       +13.7 / +49.5    0           +2.6 / met     0         0      49,867     6,676 (sign-off)
+      2f26a9b flow        sign-off   (func, SS)                   (func, FF)
+R13   04bf6cc RTL,        GDS,       +13.7 / +49.5    0           +2.6 / met     0         0      49,867     6,676 (sign-off)
+      9680ac9 (release)   sign-off   (func, SS)                   (func, FF)
 ====  ==================  =========  ===============  ==========  =============  ========  =====  =========  ===================
 
 Hold before the clock tree is shown for reference only, since it is repaired after the tree.
@@ -169,8 +173,16 @@ R11   2f26a9b, clean       GDS,          whole ``make signoff`` with ``TRUNK_SCH
                                          only ``rebuilt`` (the models changed); setup +13.7 ps, hold
                                          +2.6 ps, skew 60.9 ps, insertion 306.5 ps
 R12   9680ac9, clean       GDS,          release run (``SIGNOFF_FLAGS=--release``): databases, netlist,
-      checkout             sign-off      views and layout equal R11's (GDS by ``strmcmp``); its
-                                         sign-off was still running when this row was written
+      checkout             sign-off      views and layout equal R11's (GDS by ``strmcmp``); ended at
+                                         the SDC views, then run again in its build folder from there:
+                                         SIGNOFF PASS (30 checks), every project check passed
+R13   9680ac9, clean       GDS,          the release run of release 1.1 (whole ``make signoff
+      checkout             sign-off      SIGNOFF_FLAGS=--release``, 3 h 05 min): SIGNOFF PASS (30
+                                         checks), every project check passed, 0 trunk segments;
+                                         every database equal to R11's; six more DRC draws on its
+                                         GDS (seeds 7 to 12): 0 violations
+S13   9680ac9, clean       bench         ``tb/depth_sweep.sh``: 625 M/s of status at depth 2, 4 and 8
+      checkout
 ====  ===================  ============  ==============================================================
 
 Records
@@ -187,4 +199,5 @@ Records
   R6's trunk segments)
 * `DRC sample of release 1.0 <d1_drc_seeds.rst>`_ (run D1)
 * `Stacked clock trunk <r9_trunk_stacks.rst>`_ (runs R9, R10, W8 to W12 and F3 to F8)
-* `Held trunk and the release 1.1 runs <r11_trunk_hold.rst>`_ (runs W13, W14, F9, F10, R11 and R12)
+* `Held trunk and the release 1.1 runs <r11_trunk_hold.rst>`_ (runs W13, W14, F9, F10, R11, R12,
+  R13 and S13)

@@ -9,20 +9,26 @@ weighted by status. Configuration arrives in band as CRC-checked packets on the 
 read responses return on the credit link. The block is one flat level, `fosston_vcs`, in ASAP7 on an
 L-shaped outline, with a 900 MHz core clock, a 625 MHz fabric clock and ten SRAM macros.
 
-**Release 1.0 is commit 3b1c87b, and it is not signed off.** A whole `make signoff` of a clean
-checkout of it (run R6) gave SIGNOFF PASS from the sign-off command and repeated every figure
-below, but the project's rule report fails on the clock trunk rule (1,103 trunk segments below
-M6), which stood listed in release 1.0's `signoff/pending`. The block counts as signed off only when the
-sign-off command passes and every one of the project's own checks passes too. Release 1.0 stays
-buildable from commit 3b1c87b.
+**Release 1.1 is commit 9680ac9, and it is signed off.** A whole `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` of a clean checkout of it from an empty build folder (run R13) gave
+SIGNOFF PASS from the sign-off command under its release bars, and every one of the project's own
+checks passed, the rule report among them with no clock trunk segment below M6. Every figure of
+the targets table comes from that run, but for the bank queue depth sweep (run S13, on another
+clean checkout of the same commit); where the status names an earlier run, its figures are that
+run's. The commits after 9680ac9 change only the documents, the run records and the
+pictures (with their drawing script under `runs/`); the RTL, flow, constraints, views and
+sign-off files are release 1.1's. Release 1.0 (commit 3b1c87b) is not signed off: the sign-off
+command passes it, but its rule report fails on 1,103 clock trunk segments below M6. Release 1.0
+stays buildable from commit 3b1c87b.
 
-![Routed Fosston-VCS](runs/routed_r5.png)
+![Routed Fosston-VCS](runs/routed_r13.png)
 
-The routed block of the frozen RTL (run R5): the eight flow-state banks (dark) stand in two rows in the west part with
-their engines (blue) in the shared channels, the bitmap and the status FIFO macro sit by the notch,
-the receiver (red) and status FIFO logic (pink) run along the notch's west-facing edge, the credit
-output (brown) lies under its south-facing edge, and the schedulers and configuration (greens and
-purple) fill the southeast arm.
+The routed block of release 1.1 (run R13, drawn by `flow/picture.tcl` and `flow/picture.py`): the
+eight flow-state banks (dark) stand in two rows in the west part with their engines (blue) in the
+shared channels, the bitmap and the status FIFO macro sit by the notch, the receiver (red) and
+status FIFO logic (pink) run along the notch's west-facing edge, the credit output (brown) lies
+under its south-facing edge, and the schedulers and configuration (greens and purple) fill the
+southeast arm.
 
 ## RTL freeze
 
@@ -34,52 +40,61 @@ or a failing test, named in its commit message.
 
 ## Targets and results
 
-The figures come from run R5, a clean build of the frozen RTL (commit 04bf6cc) from an empty build
-folder with the flow of commit c922b21, and its whole sign-off, which `make signoff
-SIGNOFF_FLAGS=--record` ran in the same build from commit ef6c6cc (c922b21 with the record row off
-the pending list and R5's own views committed). The record is `runs/r5_fifth_pass.rst`. Run R6,
-`make signoff` of a clean checkout of the release commit 3b1c87b from an empty build folder,
-repeated them: its stage reports, rule, clock and cell reports are byte for byte R5's, and its
-sign-off's `record` check held it to R5's figures in `runs/signoff.csv` (record
-`runs/r6_release.rst`).
+The figures come from run R13, the release run: a clean checkout of commit 9680ac9, an empty
+build folder and `make signoff THREADS=8 SIGNOFF_FLAGS=--release`, which builds the block from
+synthesis to GDS, writes the views and runs the whole sign-off with the project's own checks.
+Its sign-off's `record` check held it to the figures in `runs/signoff.csv`, which run R11 (the
+same flow, from a clean clone of commit 2f26a9b) wrote, and its `rebuilt` check held the committed
+views equal to the ones that it wrote. The record is `runs/r11_trunk_hold.rst`, with the table of
+release 1.0 (run R5) against release 1.1.
 
-| Target | Specification | Measured (R5) | Source |
+| Target | Specification | Measured (R13) | Source |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | 900 MHz, 33 ps uncertainty | met, +22.8 ps (paths through a macro are estimates: typical-only macro Liberty) | sign-off `slack` |
-| Fabric clock, setup at SS | 625 MHz, 48 ps uncertainty | met, +48.9 ps (paths through a macro are estimates, as above) | sign-off `slack` |
-| Hold at SS and FF, functional | 8 ps uncertainty | met, SS +8.5 ps, FF +3.3 ps (macro pins are estimates, as above) | sign-off `slack` |
-| Hold in shift mode | 8 ps uncertainty | met, SS +8.5 ps, FF +3.3 ps | sign-off `slack` |
-| Status input, credit output, `crd_ready` budgets | 720, 640, 800 ps | met, port skew 28.0 ps | sign-off `sdc`, `clocks` |
-| Skew per domain | 80 ps | core 55.4 ps, fabric 14.8 ps | clock report |
-| Core insertion delay | 350 ps | 290.7 ps | clock report |
-| Macro clock leads | 30 to 100 ps (specification, Macro taps) | 43.0 to 70.9 ps on the 11 `clk_core` pins, 41.5 ps on the status FIFO's `clk_fab` write clock | clock report |
-| SLVT share of cells | at most 28% | 0.7% | cell report |
-| Static IR drop per rail | 2% | VDD 1.13%, VSS 1.00% (estimate: the macros draw only the specification's stated powers) | sign-off `ir` |
+| Core clock, setup at SS (0.63 V, 100 C) | 900 MHz, 33 ps uncertainty | met, +13.7 ps (paths through a macro are estimates: typical-only macro Liberty) | sign-off `slack` |
+| Fabric clock, setup at SS | 625 MHz, 48 ps uncertainty | met, +49.5 ps (paths through a macro are estimates, as above) | sign-off `slack` |
+| Hold at SS and FF, functional | 8 ps uncertainty | met, SS +13.8 ps, FF +2.6 ps (macro pins are estimates, as above) | sign-off `slack` |
+| Hold in shift mode | 8 ps uncertainty | met, SS +13.8 ps, FF +2.6 ps | sign-off `slack` |
+| Status input, credit output, `crd_ready` budgets | 720, 640, 800 ps | met, port skew 25.5 ps | sign-off `sdc`, `clocks` |
+| Skew per domain | 80 ps | core 60.9 ps, fabric 19.1 ps | clock report |
+| Core insertion delay | 350 ps | 306.5 ps | clock report |
+| Macro clock leads | 30 to 100 ps (specification, Macro taps) | 43.6 to 71.3 ps on the 11 `clk_core` pins, 47.9 ps on the status FIFO's `clk_fab` write clock | clock report |
+| SLVT share of cells | at most 28% | 0.8% | cell report |
+| Static IR drop per rail | 2% | VDD 1.10%, VSS 0.97% (estimate: the macros draw only the specification's stated powers) | sign-off `ir` |
 | Reserved M6 and M7 tracks, padding | no signal wire, padding held | met | rule report |
-| Clock trunk on M6 and M7 only | no trunk below M6 | 1,103 segments below M6 (missed, listed) | rule report |
-| DRC | no class beyond a stock block's | 0 in the 65 of the die's 325 windows that the command samples (R6), and 0 in 162 windows over six more draws (D1) | sign-off `drc` |
-| LVS | clean | clean | sign-off `lvs` |
+| Clock trunk on M6 and M7 only | no trunk below M6 | met, 0 segments below M6 outside pin access (release 1.0: 1,103) | rule report |
+| DRC | no class beyond a stock block's | 0 in R13's draw of 65 of the die's 325 windows; 0 in the 156 distinct windows of that draw and six more on R13's GDS (seeds 7 to 12), and in 175 with seven draws on R11's GDS, which holds the same layout; the other 150 windows not checked | sign-off `drc` |
+| LVS | clean | clean: 0 shorts, 0 opens (the kit has no LVS deck, so the GDS's metal and vias are traced to the cells' pins and no device is extracted) | sign-off `lvs` |
 | RTL against the final netlist | proved | not a full proof: 44 of 24,909 compare points rest on 20,000 random cycles, the rest proved (scan_en held at 0) | sign-off `rtl` |
 | Outline | at most 30,852 um2 of box | 30,851 um2 (248.40 x 124.20 um) | sign-off `goals` |
 | Status throughput | 625 M/s | 625 M/s | bench `workload` |
 | Credit throughput | 450 M/s | 622.4 M/s | bench `workload` |
 | 16 ports paced at port rate | 390.6 M/s | 390.4 M/s | bench `paced` |
-| Link rate at `BANK_QUEUE_DEPTH` 2, 4, 8 | 625 M/s | 625 M/s at each | `tb/depth_sweep.sh`, earlier run |
-| Size | about 50,000 instances (an estimate) | 42,558 cells synthesized, 49,874 instances routed, at depth 8, the setting nearest the estimate; not padded | sign-off `size`, R5 |
-| Starting utilization after the scan swap | 52% | 51.7% of the L | floorplan report, R5 |
+| Link rate at `BANK_QUEUE_DEPTH` 2, 4, 8 | 625 M/s | 625 M/s at each | `tb/depth_sweep.sh` on a clean checkout of 9680ac9 (run S13) |
+| Size | about 50,000 instances (an estimate) | 42,558 cells synthesized, 49,867 instances routed, at depth 8, the setting nearest the estimate; not padded | sign-off `size`, cell report |
+| Starting utilization after the scan swap | 52% | 51.7% of the L | floorplan report |
 | Coverage | 90% of lines and branches | 99.1% and 98.7% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
 
 ## Status
 
-Release 1.0 is not signed off. The sign-off command gives **SIGNOFF PASS** on the release run R6
-(30 checks passed, `record` and `rebuilt` among them; frozen, antenna, levels and faults not
-applicable), as it did on R5 (29 passed, `record` not applicable because R5 wrote
-`runs/signoff.csv`). The project's own checks pass in both runs (clock report, cell report, scan
-shift through all eight chains, four-state reset check, view readback) except the rule report,
-which fails on the clock trunk rule. That miss stood listed in release 1.0's `signoff/pending` with its figure
-and cause, and it makes the recipe of `make signoff` end with status 1 (make itself then exits
-with 2):
+Release 1.1 (commit 9680ac9) is signed off. In its release run R13 the sign-off command gave
+**SIGNOFF PASS** under the release bars (30 checks passed, `record` and `rebuilt` among them;
+frozen, antenna, levels and faults not applicable), and every project check passed: the rule report
+(0 clock trunk segments below M6 outside pin access, reserved tracks and padding held), the clock
+report, the cell report, the scan shift simulation through all eight chains, the four-state reset
+check and the view readback, with the bad-input cases of the readback, the layout checks and the RTL
+assertions failing as they should. `make signoff` ended with status 0 after 3 h 05 min.
+`signoff/pending` is empty.
+
+An earlier release run of the same commit, R12, was ended while it wrote the views; run again in its
+build folder from there, it gave SIGNOFF PASS and every project check passed with the same figures,
+but it is not one whole run, so R13 is the release's sign-off.
+
+Release 1.0 (commit 3b1c87b) is not signed off. The sign-off command gave SIGNOFF PASS on its
+release run R6 (30 checks passed) as on R5, and the project's own checks passed but for the rule
+report, which fails on the clock trunk rule; that miss stood listed in release 1.0's
+`signoff/pending` with its figure and cause. Release 1.1 closes it with the same frozen RTL and a
+new routing of the clock trunk. The miss, and the three attempts at full size that led there:
 
 - The rule report finds 1,103 clock trunk segments below M6 outside pin access on the routed
   block (R5 and R6), against none allowed. They lie on 671 of the 1,430 trunk pins, 719 of them
@@ -89,27 +104,26 @@ with 2):
   the block (runs T2 to T7) left 155 to 211 against the baseline's 190, and walling the pins off
   one colour group at a time (T8) would add hours at full size (probe F1); see
   `runs/r6_release.rst`.
-- The next attempt, at the cause, is in the flow behind `TRUNK_SCHEME=1` (off by default): trunk
-  cells placed clear of the supply and apart, and a ring of obstructions round each trunk pin for
-  detailed routing. The router does not hold to such walls. It takes a short through them
-  rather than climb to M6, so the window kept 306 trunk segments after 21 passes (baseline 169),
-  and the full-size run R8 still had 1,572 markers after four passes (R6: 22), so it was stopped
-  there. The placement moves alone took the window from 169 to 151. See `runs/r8_trunk_walls.rst`.
-- The second attempt is in the flow behind `TRUNK_SCHEME=2` (off by default): the trunk is
-  routed apart from the other nets. Each trunk pin gets a two-pin stub to an M6 landing right
-  above it, routed alone (a two-pin net climbs straight, where the router bends a whole trunk
-  net's stacks); the trunk nets are then routed on M6 and M7 only between their landings, and
-  the joined wiring is held while every other net is routed. On the window it leaves no trunk
-  segment (baseline 169). At full size, run R9 (the routing stage of commit 3024122 on R8's
-  placement) cut the trunk segments from 1,103 to 28 and the routing stage from 2 h 14 min to
-  63 min, but it is not clean: the sign-off command's `routing` check found 148 router markers
-  around the trunk, `lvs` 4 shorts between trunk nets, and hold missed by 3.1 ps on one scan
-  path. Commits f3a93b1 and d158477 fix the causes found, and run R10 from commit d158477 passed
-  `lvs` and `slack` (setup +8.2 ps, hold +2.6 ps) with 6 trunk segments left, but the `routing`
-  check still found 62 router markers at the trunk and `drc` 9 markers in its sample: the other
-  nets are routed round obstructions that stand in for the trunk's wires, and the router does
-  not keep the end-of-line and corner rules from an obstruction. See
-  `runs/r9_trunk_stacks.rst`.
+- The first attempt at the cause is in the flow behind `TRUNK_SCHEME=1`: trunk cells placed clear of
+  the supply and apart, and a ring of obstructions round each trunk pin for detailed routing. The
+  router does not hold to such walls. It takes a short through them rather than climb to M6, so the
+  window kept 306 trunk segments after 21 passes (baseline 169), and the full-size run R8 still had
+  1,572 markers after four passes (R6: 22), so it was stopped there. The placement moves alone took
+  the window from 169 to 151. See `runs/r8_trunk_walls.rst`.
+- The second attempt is the flow behind `TRUNK_SCHEME=2` (the default since release 1.1): the trunk
+  is routed apart from the other nets. Each trunk pin gets a two-pin stub to an M6 landing right
+  above it, routed alone (a two-pin net climbs straight, where the router bends a whole trunk net's
+  stacks); the trunk nets are then routed on M6 and M7 only between their landings, and the joined
+  wiring is held while every other net is routed. On the window it leaves no trunk segment (baseline
+  169). At full size, run R9 (the routing stage of commit 3024122 on R8's placement) cut the trunk
+  segments from 1,103 to 28 and the routing stage from 2 h 14 min to 63 min, but it is not clean:
+  the sign-off command's `routing` check found 148 router markers around the trunk, `lvs` 4 shorts
+  between trunk nets, and hold missed by 3.1 ps on one scan path. Commits f3a93b1 and d158477 fix
+  the causes found, and run R10 from commit d158477 passed `lvs` and `slack` (setup +8.2 ps, hold
+  +2.6 ps) with 6 trunk segments left, but the `routing` check still found 62 router markers at the
+  trunk and `drc` 9 markers in its sample: the other nets are routed round obstructions that stand
+  in for the trunk's wires, and the router does not keep the end-of-line and corner rules from an
+  obstruction. See `runs/r9_trunk_stacks.rst`.
 - The third attempt (commit 2f26a9b) holds the trunk as special wires, which the router keeps its
   spacing, end-of-line and cut rules from, plus obstructions grown for the corner spacing that it
   keeps from no fixed shape; it keeps landings of different trunk nets off each other's corners
@@ -119,26 +133,25 @@ with 2):
   +2.6 ps) and failed only `rebuilt`, whose committed models were still R5's; every project check
   passed (core skew 60.9 ps, insertion 306.5 ps). See `runs/r11_trunk_hold.rst`.
 
-Commit 9680ac9 is the candidate for release 1.1: the stacked trunk is the default flow, R11's
-models are under `views/`, its figures are in `runs/signoff.csv`, and `signoff/pending` is empty.
-It is not signed off until a whole `make signoff SIGNOFF_FLAGS=--release` of a clean checkout of it
-gives SIGNOFF PASS with every project check passing. That run (R12) was started; its
-databases, netlist, views and layout came out equal to R11's, and its sign-off had not finished
-when this was written.
+The stacked trunk costs setup and insertion delay against release 1.0 (setup +13.7 ps against
++22.8 ps, insertion 306.5 ps against 290.7 ps, core skew 60.9 ps against 55.4 ps), all inside the
+specification's targets. It takes the routing stage from 2 h 14 min (R6) to 55 min (R13) and the
+whole `make signoff` from 4 h 07 min to 3 h 05 min. The whole table of R5 against R13 is in
+`runs/r11_trunk_hold.rst`.
 
-![Clock trunk of run R11](runs/trunk_r11.png)
+![Clock trunk of release 1.1](runs/trunk_r11.png)
 
-The clock trunk of run R11 (drawn by `runs/trunk_stacks/trunk_picture.py`): M6 wires red, M7
-wires blue, macros grey. No trunk wire runs below M6 outside its pins' access; in release 1.0
+The clock trunk of release 1.1 (drawn by `runs/trunk_stacks/trunk_picture.py` from run R11's
+final database; drawn from R13's, the picture is the same byte for byte): M6 wires red, M7 wires
+blue, macros grey. No trunk wire runs below M6 outside its pins' access; in release 1.0
 (`runs/trunk_r6.png`) 399 runs below M6 longer than 0.5 um are drawn black.
 
 The hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, boundary SDC) are built by
-`make views` and read back by `make views-readback`. On R5's routed block the LEF read back with
-no difference (158 pins, 1,360 reserved tracks) and the SS model with its 368 port checks within
-0.32 ps. The LEF and both models under `views/` are those of run R11 (the stacked trunk): the
-LEF is R5's unchanged, and the models differ from R5's on the clock pins' timing and the trunk's
-wire (`clk_core` input capacitance 2.56 fF against 2.47 fF at SS). Release 1.0's run R6 held R5's
-models equal to its own rebuild.
+`make views` and read back by `make views-readback`. The LEF and both models under `views/` are
+run R11's; R13 rebuilt them equal (`rebuilt`), and on R13's block the LEF read back with no
+difference (158 pins, 1,360 reserved tracks) and the SS model with its 368 port checks within
+0.32 ps. Against release 1.0's views the LEF is unchanged, and the models differ on the clock
+pins' timing and the trunk's wire (`clk_core` input capacitance 2.56 fF against 2.47 fF at SS).
 
 Where `signoff` cannot judge a target, the project's own scripts stand in: the clock report
 (skew, insertion delay and each macro clock pin's lead), the cell report (SLVT share, utilization
