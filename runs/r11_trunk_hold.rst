@@ -121,6 +121,10 @@ depth sweep (run S13, below) comes from it.
   rule, scan and instance reports equal R11's byte for byte.
 * ``make`` ended with status 0 at 10:12:25, and the checkout was clean afterwards.
 
+Excerpts of R13's log and reports (the sign-off command's check lines, the readback, the rule,
+clock and cell reports, the scan shift and assertion cases, and the DRC draws) are in
+``runs/r13_excerpts.txt``.
+
 Run S13 ran ``tb/depth_sweep.sh`` in a third clean clone of 9680ac9 (cores 12 to 14, 07:13 to
 07:48): status 625.0 M/s at ``BANK_QUEUE_DEPTH`` 2, 4 and 8, credits 619.5, 620.7 and 621.4 M/s.
 
