@@ -1,22 +1,18 @@
 # Fosston-VCS build
 
-DESIGN           := fosston_vcs
-BUILD_DIR        ?= build/$(DESIGN)
+include flow/common.mk
+
 RTL_FILES        ?= $(sort $(wildcard rtl/*.sv))
 BANK_QUEUE_DEPTH ?= 8
-THREADS          ?= 8
 # Clock trunk scheme. 2 (the default) places the trunk cells clear of the supply and apart,
 # and routes the trunk as straight stacks to M6 and M7 apart from the other nets; 0 is release
 # 1.0's flow, whose router leaves trunk wires below M6; 1 walls the trunk pins for routing (it
 # misses, and stays for the record)
 TRUNK_SCHEME     ?= 2
 
-export FLOW_HOME
-export BUILD_DIR RTL_FILES BANK_QUEUE_DEPTH THREADS TRUNK_SCHEME
+export RTL_FILES BANK_QUEUE_DEPTH TRUNK_SCHEME
 
-OPENROAD := openroad -no_init -threads $(THREADS) -exit
 YOSYS    := yosys -q
-STAMPS   := $(BUILD_DIR)/stamps
 
 SETUP           := flow/setup.tcl
 SYNTH_INPUTS    := $(SETUP) flow/synth.tcl $(RTL_FILES)
@@ -43,14 +39,6 @@ global-route: $(BUILD_DIR)/6_global_route.odb
 route: $(BUILD_DIR)/6_route.odb
 eco: $(BUILD_DIR)/6_eco.odb
 finish: $(BUILD_DIR)/7_final.odb
-
-# Content stamps: each holds the hash of a stage's inputs and settings, and is rewritten
-# only when that hash changes, so a stage reruns on a change of content, never of date.
-define stamp
-	@mkdir -p $(STAMPS)
-	@{ sha256sum $(2); echo "$(3)"; } | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
-endef
 
 $(STAMPS)/synth.sha: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL in rtl/"; exit 1; }
@@ -100,22 +88,7 @@ $(BUILD_DIR)/6_eco.odb: $(STAMPS)/eco.sha
 $(BUILD_DIR)/7_final.odb: $(STAMPS)/finish.sha
 	$(OPENROAD) flow/finish.tcl > $(BUILD_DIR)/logs/7_finish.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/7_finish.log; exit 1; }
 
-# GDS: the platform's layer map with the LVT and SLVT cell layouts; the fake macros have
-# no layout, so their cells are allowed to stay empty
-PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-gds: $(BUILD_DIR)/7_final.gds
-$(BUILD_DIR)/7_final.gds: $(BUILD_DIR)/7_final.odb
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --output $(BUILD_DIR)/klayout.lyt --reference-dir $(BUILD_DIR) \
-	    --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	        $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-	        $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/7_final.def \
-	    -rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
-	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/logs/7_gds.log 2>&1
-
-include flow/views.mk
+include flow/final.mk
 
 # Floorplan and scan targets on the placed database
 check-floorplan: $(BUILD_DIR)/4_place.odb
@@ -129,19 +102,6 @@ check-floorplan-bad: $(BUILD_DIR)/4_place.odb
 	    echo "check_floorplan passed a rotated bank"; exit 1; fi
 	grep -q "FAIL macro_orientation" $(BUILD_DIR)/tests/check_rotated_bank.log
 	@echo "check_floorplan rejects a rotated bank as expected"
-
-# Targets that sign-off does not measure, on the final database; each check runs even when
-# an earlier one fails, and the target fails if any did
-FINAL := $(BUILD_DIR)/7_final
-layout-checks: $(FINAL).odb
-	status=0; \
-	CLOCK_ODB=$(FINAL).odb CLOCK_SPEF=$(FINAL).spef CLOCK_REPORT=$(BUILD_DIR)/reports/clock_report.txt \
-	    $(OPENROAD) scripts/clock_report.tcl || status=1; \
-	RULE_ODB=$(FINAL).odb RULE_SET=$(BUILD_DIR)/rule_set.tcl RULE_REPORT=$(BUILD_DIR)/reports/rule_report.txt \
-	    openroad -python -exit scripts/rule_report.py || status=1; \
-	CELL_ODB=$(FINAL).odb CELL_REPORT=$(BUILD_DIR)/reports/cell_report.txt \
-	    openroad -python -exit scripts/cell_report.py || status=1; \
-	exit $$status
 
 # Each layout check must fail where it cannot judge: the placed database has no clock tree
 # and no routed wires, and the missing file cannot be read
@@ -168,7 +128,7 @@ clean-flow:
 
 # Function checks and unit tests
 .PHONY: ci ci-function unit
-ci: unit xcheck xcheck-bad ci-function ci-flow scan-shift scan-shift-bad
+ci: unit xcheck xcheck-bad ci-function ci-flow scan-shift scan-shift-bad ci-port-stop
 
 unit:
 	SEEDS=1 tests/unit/run.sh
@@ -180,32 +140,26 @@ unit:
 # Each RTL assertion named here must fire in the testbench on a broken copy of the RTL, and
 # none may fire on the intact RTL in the same tests
 .PHONY: assertions-bad
+CASES_ROOT    ?= .
+ASSERTION_DIR ?= build/assertions
 assertions-bad:
-	tests/unit/run_assertion_case.sh tests/cases/row_flag_clear_on_set.sed row_flag_kept hazard \
-	    build/assertions/row_flag_clear_on_set
-	tests/unit/run_assertion_case.sh tests/cases/pick_without_reservation.sed reservation_never_negative hazard \
-	    build/assertions/pick_without_reservation
-	tests/unit/run_assertion_case.sh tests/cases/pick_to_credit_within_eight.sed pick_to_credit_within_nine workload \
-	    build/assertions/pick_to_credit_within_eight
-	tests/unit/run_assertion_case.sh none none hazard build/assertions/intact_hazard
-	tests/unit/run_assertion_case.sh none none workload build/assertions/intact_workload
+	$(CASES_ROOT)/tests/unit/run_assertion_case.sh $(CASES_ROOT)/tests/cases/row_flag_clear_on_set.sed row_flag_kept hazard \
+	    $(ASSERTION_DIR)/row_flag_clear_on_set
+	$(CASES_ROOT)/tests/unit/run_assertion_case.sh $(CASES_ROOT)/tests/cases/pick_without_reservation.sed reservation_never_negative hazard \
+	    $(ASSERTION_DIR)/pick_without_reservation
+	$(CASES_ROOT)/tests/unit/run_assertion_case.sh $(CASES_ROOT)/tests/cases/pick_to_credit_within_eight.sed pick_to_credit_within_nine workload \
+	    $(ASSERTION_DIR)/pick_to_credit_within_eight
+	$(CASES_ROOT)/tests/unit/run_assertion_case.sh none none hazard $(ASSERTION_DIR)/intact_hazard
+	$(CASES_ROOT)/tests/unit/run_assertion_case.sh none none workload $(ASSERTION_DIR)/intact_workload
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
-# Scan shift through the netlist of a database copy, and the four-state reset check of the RTL.
-# Both read what the flow left and never rebuild it, and write only under build/dft.
-DFT_DIR      := build/dft
-DFT_OPENROAD := openroad -no_init -threads 2 -exit
-SCAN_ODB     ?= $(BUILD_DIR)/4_place.odb
-SCAN_REPORT  ?= $(BUILD_DIR)/reports/scan_chains.txt
-SCAN_ORDER   ?= $(BUILD_DIR)/reports/scan_order.txt
+# Four-state reset check of the RTL. It reads what the flow left and never rebuilds it, and
+# writes only under DFT_DIR.
 SCAN_CASES   := $(DFT_DIR)/tests/scan
 
-.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad
-
-scan-shift:
-	scripts/scan_shift.sh $(SCAN_ODB) $(SCAN_REPORT) $(DFT_DIR)/scan_shift
+.PHONY: scan-shift-bad xcheck xcheck-bad
 
 # The shift must reject chain 3 cut open in the middle and chain 3 one flop short
 scan-shift-bad:
@@ -236,6 +190,72 @@ xcheck-bad:
 	grep -m 1 "^FAIL .* crd_valid x" $(DFT_DIR)/tests/xcheck_lost_reset.log
 	@echo "xcheck rejects a register without reset as expected"
 
+# Release 1.2: PORT_STOP as a functional ECO on release 1.1's final database. Make applies the
+# patches in eco/port_stop to a copy of the RTL, model, testbench and scripts, synthesizes the
+# patched RTL for equivalence, and runs the ECO stage on a copy of the final database in a build
+# folder of its own. The level signs off as fosston_vcs_port_stop.
+PORT_STOP_DIR     := build/fosston_vcs_port_stop
+PORT_STOP_SRC     := $(PORT_STOP_DIR)/src
+PORT_STOP_STAMPS  := $(PORT_STOP_DIR)/stamps
+PORT_STOP_PATCHES := $(sort $(wildcard eco/port_stop/*.patch))
+PORT_STOP_COPIED  := rtl model tb tests scripts design.json
+PORT_STOP_RTL     := $(addprefix $(PORT_STOP_SRC)/,$(RTL_FILES))
+PORT_STOP_FINAL   := $(PORT_STOP_DIR)/7_final
+PORT_STOP_MAKE     = $(MAKE) -f flow/common.mk -f flow/final.mk BUILD_DIR=$(PORT_STOP_DIR) DFT_DIR=$(PORT_STOP_DIR)/dft
+PORT_STOP_ECO_INPUTS = $(SETUP) eco/port_stop/eco.tcl flow/trunk_cells.tcl flow/trunk_stacks.tcl constraints/func.sdc \
+                       constraints/shift.sdc $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/reports/scan_chains.txt \
+                       $(BUILD_DIR)/reports/scan_order.txt $(BUILD_DIR)/rule_set.tcl
+
+.PHONY: port-stop-src port-stop-synth eco-port-stop port-stop-final port-stop-checks signoff-port-stop \
+        port-stop-views-commit ci-port-stop
+
+$(PORT_STOP_STAMPS)/src.sha: FORCE
+	$(call stamp,$@,$(PORT_STOP_PATCHES) scripts/level_design.py $(shell find $(PORT_STOP_COPIED) -type f | sort),)
+$(PORT_STOP_DIR)/design.json: $(PORT_STOP_STAMPS)/src.sha
+	rm -rf $(PORT_STOP_SRC) && mkdir -p $(PORT_STOP_SRC)
+	cp -r $(PORT_STOP_COPIED) $(PORT_STOP_SRC)/
+	for patch in $(PORT_STOP_PATCHES); do \
+	    patch -d $(PORT_STOP_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	python3 scripts/level_design.py $(PORT_STOP_SRC) $@
+port-stop-src: $(PORT_STOP_DIR)/design.json
+
+port-stop-synth: port-stop-src
+	$(MAKE) synth BUILD_DIR=$(PORT_STOP_DIR)/synth RTL_FILES="$(PORT_STOP_RTL)"
+
+$(PORT_STOP_STAMPS)/eco.sha: $(BUILD_DIR)/7_final.odb FORCE
+	$(call stamp,$@,$(PORT_STOP_ECO_INPUTS),$(shell openroad -version) trunk=$(TRUNK_SCHEME))
+$(PORT_STOP_FINAL).odb: $(PORT_STOP_STAMPS)/eco.sha
+	mkdir -p $(PORT_STOP_DIR)/logs
+	ECO_START_DIR=$(BUILD_DIR) BUILD_DIR=$(PORT_STOP_DIR) $(OPENROAD) eco/port_stop/eco.tcl \
+	    > $(PORT_STOP_DIR)/logs/eco.log 2>&1 || { tail -20 $(PORT_STOP_DIR)/logs/eco.log; exit 1; }
+eco-port-stop: $(PORT_STOP_FINAL).odb
+
+# GDS and views of the ECO level, by the same rules as release 1.1's
+port-stop-final: $(PORT_STOP_FINAL).odb
+	$(PORT_STOP_MAKE) gds views
+
+# The project's checks on the ECO level; each runs even when one fails
+port-stop-checks: port-stop-final port-stop-src
+	status=0; \
+	$(PORT_STOP_MAKE) views-readback || status=1; \
+	$(PORT_STOP_MAKE) layout-checks || status=1; \
+	$(PORT_STOP_MAKE) scan-shift SCAN_ODB=$(PORT_STOP_FINAL).odb || status=1; \
+	$(PORT_STOP_SRC)/scripts/xcheck.sh $(abspath $(PORT_STOP_DIR))/dft/xcheck || status=1; \
+	$(MAKE) assertions-bad CASES_ROOT=$(PORT_STOP_SRC) ASSERTION_DIR=$(abspath $(PORT_STOP_DIR))/assertions || status=1; \
+	exit $$status
+
+# Release 1.2's committed views, as for release 1.1
+port-stop-views-commit: port-stop-final
+	mkdir -p views/port_stop
+	cp $(PORT_STOP_DIR)/views/$(DESIGN).lef $(PORT_STOP_DIR)/views/$(DESIGN)_ss.lib $(PORT_STOP_DIR)/views/$(DESIGN)_ff.lib views/port_stop/
+
+signoff-port-stop: port-stop-final port-stop-synth
+	signoff run signoff/fosston_vcs_port_stop.toml --out build/signoff/port_stop $(SIGNOFF_FLAGS)
+
+ci-port-stop: port-stop-src
+	signoff run signoff/fosston_vcs_port_stop.toml --only lock,design,bench --out build/signoff/ci-port-stop
+
 # The whole sign-off: the block from a clean build to GDS, the sign-off command and the
 # project's own checks; it runs for hours, outside CI, and each part runs even when one fails.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which the record check
@@ -253,4 +273,6 @@ signoff: $(BUILD_DIR)/7_final.gds
 	$(MAKE) scan-shift SCAN_ODB=$(FINAL).odb || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) assertions-bad || status=1; \
+	$(MAKE) signoff-port-stop || status=1; \
+	$(MAKE) port-stop-checks || status=1; \
 	exit $$status

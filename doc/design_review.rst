@@ -171,6 +171,55 @@ Second review
      - Testbench run ``reset_core`` and the crossing unit test (no word accepted while the logic
        behind the port is in reset).
 
+Release 1.2 review
+------------------
+
+The plan for the ``PORT_STOP`` ECO (specification, section Release 1.2: port stop ECO) had the
+same kind of review before the ECO was written. Findings E-1 to E-4 come from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - Stop flops stitched next to each other form a scan hop with no cell between them, the path
+       that missed hold at FF by 1.2 ps in the third routed pass. The flow's hold repair with its
+       10 ps guard runs before routing and never sees the ECO's cells.
+     - serious
+     - After the edits the ECO stage repairs hold in the functional and shift modes with the
+       ECO guard (2 ps), then routes the changed nets.
+     - ``slack`` at FF in both modes on the ECO database; the ECO log's slack lines before and
+       after the repair.
+   * - E-2
+     - "Release 1.1's routed database" named two databases. Release 1.1's own ECO stage added a
+       hold buffer after routing, so an ECO started from the routed stage drops it, and a
+       ``[frozen]`` start at the final database then counts it removed.
+     - serious
+     - The ECO starts from release 1.1's final database, the one its sign-off judged, in a build
+       folder of its own, and the ``[frozen]`` start is that same database.
+     - ``frozen`` of ``fosston_vcs_port_stop`` (cells removed and moved 0).
+   * - E-3
+     - A bound counted from the write's own cycle cannot be seen at any port, because that cycle
+       depends on the status FIFO's fill and the update stalls, and a read response may leave
+       before the stopped port's last credit.
+     - serious
+     - The bound is stated against a read: after the response to a ``PORT_STOP`` read that
+       follows the write in one packet, at most one more credit of each newly stopped port
+       appears on the credit link.
+     - Testbench directed stop test (see the specification's Verification section).
+   * - E-4
+     - Commands execute one a cycle, so a stop and a resume in one packet are in force for one
+       cycle and can cost the port its turn in the round robin.
+     - minor
+     - The interface specification states that a stop is in force from the cycle after its write
+       command executes, commands in order, and lists the lost turn as an outcome.
+     - Testbench directed stop-and-resume test.
+
 Lesser findings
 ---------------
 

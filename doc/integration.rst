@@ -273,6 +273,13 @@ from the sign-off command, but the project's rule report fails on its 1,103 cloc
 below M6 (see the known limits), and the block counts as signed off only when that report passes
 as well. Release 1.0 stays buildable from commit 3b1c87b with ``make signoff``.
 
+Release 1.2 adds the ``PORT_STOP`` register (interface specification, sections Registers and
+Port stop) as a functional ECO on release 1.1's final database. The block's outline, pins, pin
+order, clocks, budgets and supply are unchanged, and every cell of release 1.1 stays where it
+is. The ECO adds 16 scan flops to the core chains, which then hold 1,085 or 1,086 flops. Its
+LEF and timing models go under ``views/port_stop/`` when its whole sign-off run has rebuilt
+them, and release 1.2 is not signed off until that run passes.
+
 Known limits
 ------------
 

@@ -165,6 +165,8 @@ Address           Name              Access  Reset    Content
 ================  ================  ======  =======  ==============================================
 0x0000            ``ID``            RO      see      32'h4656_5301
 0x0001            ``CONTROL``       RW      0x1      [0] scheduler enable
+0x0002            ``PORT_STOP``     RW      0x0      [15:0] one bit per port: 1 stops new picks
+                                                     of the port (release 1.2)
 0x0010 + port     ``PACE``          RW      0x0      [16] paced, [15:0] rate, credits per core cycle
                                                      in units of 1/65,536
 0x0020 + port     ``WRR``           RW      0x0      [4c+3:4c] weight of class c, for c = 0 to 5
@@ -186,6 +188,9 @@ Address           Name              Access  Reset    Content
 ``RX_DROP`` crosses from the fabric clock and can lag by a few cycles. ``CREDIT_CNT`` can run
 ahead of the credits seen on the link by the up to 16 messages held in the credit FIFO.
 
+``PORT_STOP`` was added in release 1.2 as a functional ECO. In release 1.1 its address is
+unlisted, so it reads 0 and a write to it is ignored.
+
 Scheduling
 ----------
 
@@ -193,13 +198,23 @@ Each port is a token bucket, a round robin over its classes and a deficit round 
 sources of each class.
 
 **Ports.** A port is eligible when it has at least one active class, no pick of its own in
-flight, and either its ``PACE[16]`` is 0 (unpaced, the reset value) or its bucket holds at least
-one credit. The bucket gains ``PACE[15:0]`` / 65,536 credits in every core cycle, holds at most
+flight, its ``PORT_STOP`` bit at 0, and either its ``PACE[16]`` is 0 (unpaced, the reset value)
+or its bucket holds at least one credit. The bucket gains ``PACE[15:0]`` / 65,536 credits in every core cycle, holds at most
 two credits, and pays one credit for each credit message of the port. The bucket fills only while the port is
 paced and never goes below zero. A rate of 1,778 paces a
 port to 24.42 M credits/s, just above 400 Gb/s at 2 KB credits. The scheduler starts at most one
 pick in each core cycle, taking eligible ports round robin. It starts none while ``CONTROL[0]``
 is 0.
+
+**Port stop.** Setting a port's ``PORT_STOP`` bit stops that port's credits, for example while
+its egress link is down, and clearing it resumes them with the port's pacing as it was. Commands
+execute in order, one at a time, and a ``PORT_STOP`` write is in force from the core cycle after
+it executes. A pick of the port that started before then completes and may send its credit.
+A port has at most one pick in flight, so a stop lets at most one more credit of the port out
+after it is in force. Nothing else stops with the port: status messages still update its VOQs
+and bitmap rows, a paced port's bucket keeps filling to its cap of two credits, and the port's
+round-robin pointers and WRR turn keep their state. The bucket is why a paced port can send two
+credits in a row when it resumes, after which it runs at its rate again.
 
 **Classes.** In the chosen port, class 7 goes first if active, then class 6 (strict priority).
 Otherwise classes 5 to 0 share by weighted round robin: a class gets ``WRR weight + 1`` picks in a
@@ -254,6 +269,26 @@ A write and a read of one register in one packet       The read returns the writ
 A status word and a packet                             Status messages sent after a packet's
                                                        end word are applied after its
                                                        commands.
+A ``PORT_STOP`` write while a pick of the port is in    The pick completes and may send its
+flight                                                 credit. No new pick of the port starts
+                                                       from the cycle after the write executes.
+A ``PORT_STOP`` write, then a ``PORT_STOP`` read, in    The read returns the written value.
+one packet                                             After its response appears on the credit
+                                                       link, at most one more credit of each
+                                                       port that the write stopped appears.
+A stop and a resume of one port in one packet          Each is in force from the cycle after
+                                                       its own command executes, so the port is
+                                                       stopped for at least one core cycle and
+                                                       can lose its turn in the round robin.
+A stopped port that is paced                           Its bucket keeps filling to two credits.
+                                                       On resume it can send two credits in a
+                                                       row, then credits at its rate.
+``PORT_STOP`` and ``CONTROL[0]`` = 0                   No port starts a pick, and both
+                                                       registers keep their values. Once
+                                                       ``CONTROL[0]`` is 1 again, only ports
+                                                       whose stop bit is 0 are served.
+A ``PORT_STOP`` write in a packet with a bad CRC or    No effect, as for every command of a
+a foreign header                                       dropped packet.
 =====================================================  =======================================
 
 Resets
@@ -266,7 +301,7 @@ Fosston-VCS specification, section Resets, derives this length.
 
 ``rst_core_n`` alone clears the flow state of every VOQ (status empty, weight 0, deficit 0),
 the active bitmap, the round-robin state, the pacers' buckets, every register and counter
-except ``RX_DROP``, and both FIFOs. Status words already accepted and credits not yet taken are
+except ``RX_DROP`` (so ``PORT_STOP`` is 0 and every port may run), and both FIFOs. Status words already accepted and credits not yet taken are
 lost. ``stat_ready`` falls within 10 ``clk_fab`` cycles of the assertion, before the core logic
 enters reset, and ``crd_valid`` falls at the same time. After release the block clears its
 memories for 256 core cycles and raises ``stat_ready`` within 400 ns of the release. A packet
@@ -275,7 +310,8 @@ counted only if it is a framing error (``PKT_FRAME``). The receiver's framing co
 
 ``rst_fab_n`` alone clears the receiver's framing state and ``RX_DROP`` and empties both FIFOs.
 ``stat_ready`` and ``crd_valid`` are low from 4 ``clk_fab`` cycles after the assertion until
-after the release. The core keeps its flow state, bitmap, registers and counters. Picks in
+after the release. The core keeps its flow state, bitmap, registers (``PORT_STOP`` among them)
+and counters. Picks in
 flight are completed without sending their credits, so those credits are lost, and a packet
 that was open is not applied. After release the receiver resynchronizes as described under
 Configuration packets. ``stat_ready`` rises within 32 ``clk_fab`` cycles of the release.

@@ -5,7 +5,7 @@ colors = {
     "macro": 0x404040, "gen_bank": 0x2f7fd0, "u_bank_xbar": 0x17becf, "u_flow_sched": 0x2ca02c,
     "u_class_sched": 0x98df8a, "u_pacer": 0xbcbd22, "u_config": 0x9467bd, "u_update": 0xff7f0e,
     "u_rx": 0xd62728, "u_status_fifo": 0xe377c2, "u_credit_out": 0x8c564b, "u_init": 0x7f7f7f,
-    "u_reset": 0x7f7f7f, "other": 0xc7c7c7,
+    "u_reset": 0x7f7f7f, "other": 0xc7c7c7, "eco": 0xe41a1c,
 }
 
 layout = pya.Layout()

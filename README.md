@@ -15,11 +15,21 @@ SIGNOFF PASS from the sign-off command under its release bars, and every one of 
 checks passed, the rule report among them with no clock trunk segment below M6. Every figure of
 the targets table comes from that run, but for the bank queue depth sweep (run S13, on another
 clean checkout of the same commit); where the status names an earlier run, its figures are that
-run's. The commits after 9680ac9 change only the documents, the run records and the
-pictures (with their drawing script under `runs/`); the RTL, flow, constraints, views and
-sign-off files are release 1.1's. Release 1.0 (commit 3b1c87b) is not signed off: the sign-off
+run's. The commits from 9680ac9 to bf775f2 change only the documents, the run records and the
+pictures (with their drawing script under `runs/`). The later ones add release 1.2's files
+(`eco/`, its sign-off configuration, the patched copy's targets) and move the final-database
+targets of the Makefile into `flow/final.mk`; release 1.1's RTL, flow scripts, constraints, views
+and sign-off files stay as they were, and so do its stage inputs, so make rebuilds its database
+unchanged (run R14, a whole `make signoff` of bf775f2 on this machine, rebuilt every stage
+database byte for byte as R13's). Release 1.0 (commit 3b1c87b) is not signed off: the sign-off
 command passes it, but its rule report fails on 1,103 clock trunk segments below M6. Release 1.0
 stays buildable from commit 3b1c87b.
+
+**Release 1.2, the `PORT_STOP` register as a functional ECO on release 1.1's final database, is
+not signed off yet.** Its patches, ECO stage and sign-off configuration are in, and the ECO stage
+has run as `make` runs it on a rebuild of release 1.1's final database (run K3; see Status), but
+the whole `make signoff` of a release 1.2 commit, which builds release 1.1, signs it off, runs the
+ECO and signs that off, has not run. Release 1.1 (9680ac9) stays signed off and buildable.
 
 ![Routed Fosston-VCS](runs/routed_r13.png)
 
@@ -184,7 +194,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the unit tests, the four-state reset check, `signoff run signoff/fosston_vcs.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and
 `signoff run --early` on the placed database, and the scan shift simulation, each with its
-bad-input case. Other targets: `make synth`, `floorplan`, `pdn`, `place`, `clock`, `global-route`,
+bad-input case, and then `signoff run signoff/fosston_vcs_port_stop.toml --only lock,design,bench`
+on the patched copy of release 1.2. Other targets: `make synth`, `floorplan`, `pdn`, `place`, `clock`, `global-route`,
 `route`, `eco`, `finish`, `gds`, `views` (LEF, Liberty at SS and FF, netlist, SPEF, boundary SDC),
 `views-readback`, `layout-checks`, `assertions-bad` (the testbench with assertions on, on the
 intact RTL and on three broken copies, in each of which one named RTL assertion must fire), and
@@ -193,6 +204,16 @@ with the project's own checks
 (`SIGNOFF_FLAGS=--record` makes the sign-off rewrite `runs/signoff.csv` from that run; without it,
 the `record` check holds the run to the committed figures). After a whole run, `make views-commit`
 copies the built LEF and models into `views/`.
+
+Release 1.2 is built on top of release 1.1 by `make eco-port-stop`: it applies the patches in
+`eco/port_stop/` to a copy of the RTL, model, testbench and scripts under
+`build/fosston_vcs_port_stop/src/`, synthesizes the patched RTL (`make port-stop-synth`, for
+equivalence only) and runs the ECO script `eco/port_stop/eco.tcl` on a copy of release 1.1's final
+database in `build/fosston_vcs_port_stop/`. `make port-stop-final` adds its GDS and views,
+`make signoff-port-stop` signs the level off as `fosston_vcs_port_stop`
+(`signoff/fosston_vcs_port_stop.toml`), `make port-stop-checks` runs the project's own checks on
+it, and `make port-stop-views-commit` copies its LEF and models into `views/port_stop/`. `make
+signoff` runs all of these after release 1.1's sign-off, one sign-off after the other.
 
 The clock trunk is routed by the stacked-trunk scheme (`TRUNK_SCHEME=2`, the default since
 release 1.1; `flow/trunk_stacks.tcl` and `flow/trunk_stacks_route.tcl`). `TRUNK_SCHEME=0` on
