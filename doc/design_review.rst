@@ -193,8 +193,8 @@ same kind of review before the ECO was written. Findings E-1 to E-4 come from it
      - serious
      - After the edits the ECO stage repairs hold in the functional and shift modes with the
        ECO guard (2 ps), then routes the changed nets.
-     - ``slack`` at FF in both modes on the ECO database; the ECO log's slack lines before and
-       after the repair.
+     - ``slack`` at FF in both modes on the ECO database (run K4, 36 of 36); the ECO log's
+       slack lines before and after the repair (run K2: hold -15.0 ps before, +2.4 ps after).
    * - E-2
      - "Release 1.1's routed database" named two databases. Release 1.1's own ECO stage added a
        hold buffer after routing, so an ECO started from the routed stage drops it, and a
@@ -202,7 +202,8 @@ same kind of review before the ECO was written. Findings E-1 to E-4 come from it
      - serious
      - The ECO starts from release 1.1's final database, the one its sign-off judged, in a build
        folder of its own, and the ``[frozen]`` start is that same database.
-     - ``frozen`` of ``fosston_vcs_port_stop`` (cells removed and moved 0).
+     - ``frozen`` of ``fosston_vcs_port_stop`` (passed in run K4; on run K2's database, cells
+       added 93, removed 0, moved 0).
    * - E-3
      - A bound counted from the write's own cycle cannot be seen at any port, because that cycle
        depends on the status FIFO's fill and the update stalls, and a read response may leave
@@ -211,14 +212,16 @@ same kind of review before the ECO was written. Findings E-1 to E-4 come from it
      - The bound is stated against a read: after the response to a ``PORT_STOP`` read that
        follows the write in one packet, at most one more credit of each newly stopped port
        appears on the credit link.
-     - Testbench directed stop test (see the specification's Verification section).
+     - Testbench run ``port_stop`` of the patched copy: a watch armed at the response of the
+       ``PORT_STOP`` read fails on a second credit of a stopped port (run B1).
    * - E-4
      - Commands execute one a cycle, so a stop and a resume in one packet are in force for one
        cycle and can cost the port its turn in the round robin.
      - minor
      - The interface specification states that a stop is in force from the cycle after its write
        command executes, commands in order, and lists the lost turn as an outcome.
-     - Testbench directed stop-and-resume test.
+     - Testbench run ``port_stop``: a stop and a resume in one packet, with and without a read
+       between them (run B1).
 
 Lesser findings
 ---------------

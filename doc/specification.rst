@@ -629,6 +629,23 @@ and the runs together reach 99.1% of the RTL's lines and 98.7% of its branches. 
 left, so none needs a reason here. The lines not reached are the flush of the configuration
 buffer and a case default in ``fvs_config``.
 
+Release 1.2's bench is release 1.1's with two more runs, from the patch in ``eco/port_stop``:
+
+=======================  ============================================================================
+Run                      What it checks
+=======================  ============================================================================
+port_stop                reset value and read back in command order; a stop under load, after which
+                         each stopped port may send at most one credit once the stop has been read
+                         back, while the other ports keep their rates; status still reaching a
+                         stopped port's VOQs; a stopped paced port's bucket filling to two credits
+                         and the resume sending those two, then the rate; every port stopped;
+                         ``CONTROL[0]`` = 0 with ports stopped; a stop and a resume in one packet;
+                         writes in a bad-CRC and in foreign packets; ``rst_fab_n`` alone keeping the
+                         register and ``rst_core_n`` alone clearing it
+workload, ports stopped  the link-rate workload with ports 0, 4, 5, 10 and 11 stopped under load
+                         (``+port_stop=0c31``), its figures prefixed ``stopped_``
+=======================  ============================================================================
+
 A bank row's slot is written under an explicit compare of the slot number. Written as a variable
 part-select, Yosys turns it into a shift by a negative amount, and Verilator misreads the Verilog
 that Yosys writes for that shift, so the netlist simulations lost every update to slots 1 to 3.

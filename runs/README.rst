@@ -37,6 +37,8 @@ R13   04bf6cc RTL,        GDS,       +13.7 / +49.5    0           +2.6 / met    
       9680ac9 (release)   sign-off   (func, SS)                   (func, FF)
 K2    port stop ECO on    ECO,       +11.9 / +49.0    0           +2.4 / +7.5    n/a       0      49,960     not recorded
       R13's final         routed     (flow, SS)                   (flow, FF)
+K3    make eco-port-stop  ECO,       +11.9 / +49.0    0           +2.4 / +7.5    n/a       0      49,960     not recorded
+      on R13's build      routed     (flow, SS)                   (flow, FF)
 ====  ==================  =========  ===============  ==========  =============  ========  =====  =========  ===================
 
 Hold before the clock tree is shown for reference only, since it is repaired after the tree.

@@ -60,3 +60,102 @@ and new cells ``eco_port_stop_*``. With K2's 87 nets renamed so, the sign-off co
 ``frozen`` (5 of 5: cells added 93, removed 0, moved 0, resized 0, nets rerouted 223) and
 ``equiv`` against the synthesis of the patched RTL (6 of 6, with ``scan_en`` at 0). The hand
 mapping therefore matches the patched RTL's synthesis register by register.
+
+K3: the ECO stage as make runs it
+---------------------------------
+
+K3 is ``make eco-port-stop`` (4 threads) in a checkout of the ECO scripts whose release 1.1 build
+folder holds R13's files. Every content stamp of release 1.1's stages matched, so make went
+straight to the ECO stage, which took 49 minutes (detailed routing 34 minutes). K3 added the same
+93 cells at the same places as K2, with the same scan order and the same slacks, and its router
+report is empty. ``make port-stop-final`` then wrote its GDS and views.
+
+.. image:: eco_k3.png
+
+The block after the ECO (run K3, drawn by ``flow/picture.tcl`` with ``PICTURE_ADDED`` and
+``flow/picture.py``): start cells grey, macros dark, the 93 added cells red, each drawn 3 um wide.
+They sit between the configuration unit and the class scheduler, next to the response register
+and the eligibility gates that they feed.
+
+The scan chains after the ECO, from the stage's scan report:
+
+=====  ======================  ======================
+Chain  Flops before (R13)      Flops after (K3)
+=====  ======================  ======================
+1      1,083                   1,086
+2      1,084                   1,086
+3      1,083                   1,086
+4      1,084                   1,086
+5      1,083                   1,086
+6      1,084                   1,086
+7      1,084                   1,085
+=====  ======================  ======================
+
+The longest new hop is 37.6 um (``port_stop[13]`` into chain 7, the one chain that could take
+only one more flop), and seven stop flops are placed in their chain just ahead of another stop flop.
+
+B1: the patched bench
+---------------------
+
+B1 is ``signoff run signoff/fosston_vcs_port_stop.toml --only design,bench,coverage,mutants`` on
+the patched copy (3 threads). Every run passed, the twelve runs took 6.9 s of simulation, the
+patched RTL reached 99.07% of its lines and 98.70% of its branches, and the mutant check caught
+every mutant drawn (100% over all modules and 100% in control logic). The workload with ports 0,
+4, 5, 10 and 11 stopped took 625 M/s of status and sent 623.2 M/s of credits (the plain workload
+622.4 M/s), at 37.0% bank utilization.
+
+K4: sign-off of the ECO level
+-----------------------------
+
+K4 is ``make signoff-port-stop THREADS=8 SIGNOFF_FLAGS=--record`` on K3's build (cores 0 to 7),
+started at 18:05 with K3's views copied into ``views/port_stop/`` by ``make
+port-stop-views-commit``, and the bench and model patches of ``eco/port_stop`` in the copy. The
+sign-off command's lock check had no lock folder to compare in that checkout (N/A). At 19:31,
+86 minutes in, these checks had passed, and the rest (``routing``, ``drc``, ``bench``,
+``mutants``, ``gatesim``, ``power``, ``ir``, ``rtl``, ``goals``, ``record``) were still running:
+
+::
+
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 50 s
+    PASS  structure    7 of 7 items passed, 87 s
+    PASS  grid         7 of 7 items passed, 96 s
+    PASS  electrical   13 of 13 items passed, 162 s
+    PASS  slack        36 of 36 items passed, 176 s
+    PASS  crossings    7 of 7 items passed, 213 s
+    PASS  macros       15 of 15 items passed, 231 s
+    PASS  design       14 of 14 items passed, 241 s
+    PASS  frozen       5 of 5 items passed, 272 s
+    PASS  equiv        6 of 6 items passed, 313 s
+    PASS  clocks       16 of 16 items passed, 400 s
+    PASS  lvs          7 of 7 items passed, 401 s
+    PASS  sdc          21 of 21 items passed, 401 s
+    PASS  coverage     3 of 3 items passed, 5125 s
+
+``make port-stop-checks`` on the same build (cores 0 to 3) passed every project check on the
+ECO database:
+
+================================  ====================  ====================
+Check                             R13 (release 1.1)     K3 / K4
+================================  ====================  ====================
+core skew at SS, insertion        60.9 ps, 306.5 ps     60.9 ps, 306.7 ps
+fabric skew at SS                 19.1 ps               19.0 ps
+macro clock leads                 43.6 to 71.3 ps       43.4 to 71.3 ps
+trunk segments below M6           0                     0
+reserved tracks, padding          clear, held           clear, held
+SLVT share, L utilization         0.8%, 54.1%           0.8%, 54.1%
+scan shift                        8 of 8 chains         8 of 8 chains
+view readback (SS model)          within 0.32 ps        within 0.33 ps
+four-state reset check (RTL)      pass                  pass (patched RTL)
+================================  ====================  ====================
+
+The assertion cases of the patched copy were still running at landing; the first three fired
+as they should.
+
+Known duplicates
+----------------
+
+``duplicates`` pairs three places of ``eco/port_stop/eco.tcl`` with release 1.1's
+``flow/eco.tcl`` (the session set-up), ``flow/finish.tcl`` and ``flow/route.tcl`` (writing the
+final database and the extraction). They are plain tool commands, and a shared procedure would
+change release 1.1's frozen scripts, whose content stamps make the rebuilt start database.

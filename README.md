@@ -87,6 +87,39 @@ release 1.0 (run R5) against release 1.1.
 
 ## Status
 
+### Release 1.2 (in progress)
+
+Release 1.2 adds the `PORT_STOP` register (address 0x0002, one stop bit per port) as a functional
+ECO on release 1.1's final database; the interface specification gives its rules and the
+specification the ECO's design. The ECO is mapped by hand: 16 scan flops with a load-enable mux
+each, the address decode, a read term into each `response_data` bit and a term into each port's
+pacer ready input of the eligibility gate, 87 cells found and wired by query, plus the hold
+buffers that the stage's own repair adds. On release 1.1's final database (runs K2 and K3,
+`runs/k2_port_stop_eco.rst`) the stage added 93 cells (6 of them hold buffers), moved and
+removed none, rerouted the 177 nets of the new cells and left the router's report empty; the
+16 flops joined the seven core chains, which hold 1,085 or 1,086 flops. The worst row-active to
+grant path through an eligibility gate is the same before and after (142.5 ps of slack at SS).
+
+The level's sign-off (run K4, `make signoff-port-stop SIGNOFF_FLAGS=--record` on K3's build) had
+passed 15 checks when this was written, among them `slack` (36 of 36, both modes at SS and FF),
+`frozen` (on K2's database, the same layout: cells added 93, moved 0, removed 0, resized 0), `equiv` against the patched RTL's
+synthesis, `lvs`, `clocks`, `coverage` and `rebuilt` against the views now under
+`views/port_stop/`; `routing`, `drc`, `bench`, `mutants`, `gatesim`, `power`, `ir`, `rtl` and
+`record` were still running, and no verdict of K4 is claimed. Every project check passed on the
+ECO database: rule report (0 trunk segments below M6, reserved tracks and padding held), clock
+report (core skew 60.9 ps, insertion 306.7 ps, macro leads 43.4 to 71.3 ps), cell report, scan
+shift through all eight chains, the four-state reset check of the patched RTL and the view
+readback (within 0.33 ps). The patched bench adds two runs (`port_stop`, and the workload with
+five ports stopped); on it the patched RTL reached 99.1% of lines and 98.7% of branches and the
+mutant check caught every mutant drawn (run B1).
+
+What is left for release 1.2 is the whole `make signoff THREADS=8 SIGNOFF_FLAGS=--release` of a
+clean checkout, which builds release 1.1, signs it off, runs the ECO and signs the ECO level off,
+one after the other. `signoff/pending` is empty. Release 1.1 (9680ac9) stays signed off and
+buildable, and release 1.0 (3b1c87b) buildable.
+
+### Release 1.1
+
 Release 1.1 (commit 9680ac9) is signed off. In its release run R13 the sign-off command gave
 **SIGNOFF PASS** under the release bars (30 checks passed, `record` and `rebuilt` among them;
 frozen, antenna, levels and faults not applicable), and every project check passed: the rule report
@@ -195,7 +228,13 @@ It runs the unit tests, the four-state reset check, `signoff run signoff/fosston
 lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and
 `signoff run --early` on the placed database, and the scan shift simulation, each with its
 bad-input case, and then `signoff run signoff/fosston_vcs_port_stop.toml --only lock,design,bench`
-on the patched copy of release 1.2. Other targets: `make synth`, `floorplan`, `pdn`, `place`, `clock`, `global-route`,
+on the patched copy of release 1.2. CI takes 35 to 55 minutes against an aim of 20. Most of it is the
+sign-off command's function checks of release 1.1, which build the bench with Verilator and run it
+on the RTL and on many mutants: in a local run on three cores (CI13) they ended after 24 minutes,
+bench 13 minutes, coverage with it and mutants 11 minutes more. The rest is the flow through
+global placement, the unit tests and the scan shift. Release 1.2 adds a second bench build and its
+twelve runs on the patched copy (lock, design and bench only, 11 minutes on four cores); its
+coverage and mutants run in the whole sign-off, not in CI. Other targets: `make synth`, `floorplan`, `pdn`, `place`, `clock`, `global-route`,
 `route`, `eco`, `finish`, `gds`, `views` (LEF, Liberty at SS and FF, netlist, SPEF, boundary SDC),
 `views-readback`, `layout-checks`, `assertions-bad` (the testbench with assertions on, on the
 intact RTL and on three broken copies, in each of which one named RTL assertion must fire), and
