@@ -6,6 +6,19 @@ Release 1.2 adds the ``PORT_STOP`` register as a functional ECO on release 1.1's
 run R13's final database, which every rebuild of release 1.1 gives byte for byte, and then built
 and judged the level as ``make`` does it.
 
+R14: release 1.1 rebuilt
+------------------------
+
+R14 was a whole ``make signoff THREADS=8`` of a clean clone of bf775f2 (release 1.1's flow), from
+14:11 to 17:37 on cores 0 to 7, with the ECO trials and bench runs on the other seven cores. Every
+stage database, from the floorplan to the final one, equals R13's byte for byte, and the netlist
+from synthesis too. The sign-off command passed 28 checks and failed ``rtl`` alone: 4,030 of
+8,116 registers' next states unproved, 26 registers of the RTL and 24 of the netlist with no
+partner, the same figure as run R4b when its search ran beside another sign-off. Run again alone
+on R14's build (``--only rtl``, 437 s), ``rtl`` passed 7 of 7 with 44 of 24,909 points on random
+cycles, as in R13. Every project check of R14 passed. So a whole run needs the machine to itself
+while ``rtl`` searches; the release run keeps other work off it.
+
 K1: the first whole ECO stage
 -----------------------------
 
