@@ -117,6 +117,32 @@ every mutant drawn (100% over all modules and 100% in control logic). The worklo
 4, 5, 10 and 11 stopped took 625 M/s of status and sent 623.2 M/s of credits (the plain workload
 622.4 M/s), at 37.0% bank utilization.
 
+The ``port_stop`` run also failed on each of eight broken copies of the patched RTL, made by
+hand: the stop bit ignored, the stop bit applied to the next port, the bucket not filling while
+stopped, the register cleared by ``rst_fab_n``, the WRR turn reset on a stop, a read-back bit
+stuck, bit 16 reading 1, and the register's reset removed. All twelve runs pass with seeds 2 and 3
+as well. The depth sweep at depth 8 on the patched copy (run S14, ``tb/depth_sweep.sh`` with its
+new ``PORT_STOP=MASK`` option) gave 625.0 M/s of status, 621.4 M/s of credits and 37.6% bank use
+with no port stopped, and 625.0, 623.5 M/s and 37.3% with ports 0, 4, 5, 10 and 11 stopped;
+depths 2 and 4 with ports stopped were not run.
+
+Known weaknesses of the patched bench:
+
+* The mutant draw placed no mutant in the new logic, so the mutant bars say nothing about it; the
+  eight broken copies above cover it.
+* The ports cannot show the cycle from which a stop is in force. The bench checks the bound
+  against the read response, so a stop in force a few cycles late would pass, and the one cycle
+  of a stop and a resume in one packet (with its possible lost turn) is not observed.
+* With some ports stopped, "no new pick" is checked through the credits and through
+  ``PICK_CNT`` following them within 32 picks; it is exact only with every port stopped or the
+  scheduler off.
+* The watch on a stopped port is armed by a ``PORT_STOP`` read, so a stop written without a read
+  back is not watched.
+* The windows are the bench's choice, not the specification's: 45 ns for two credits in a row,
+  200 ns of settling and a 2 us window for a flat pick count, 3 credits of tolerance on a rate,
+  and the resume is checked on one port at rate 400.
+* Only one ``rst_fab_n`` runs with ports stopped, and the reset runs of release 1.1 stop no port.
+
 K4: sign-off of the ECO level
 -----------------------------
 
