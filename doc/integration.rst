@@ -276,9 +276,11 @@ as well. Release 1.0 stays buildable from commit 3b1c87b with ``make signoff``.
 Release 1.2 adds the ``PORT_STOP`` register (interface specification, sections Registers and
 Port stop) as a functional ECO on release 1.1's final database. The block's outline, pins, pin
 order, clocks, budgets and supply are unchanged, and every cell of release 1.1 stays where it
-is. The ECO adds 16 scan flops to the core chains, which then hold 1,085 or 1,086 flops. Its
-LEF and timing models go under ``views/port_stop/`` when its whole sign-off run has rebuilt
-them, and release 1.2 is not signed off until that run passes.
+is. The ECO adds 16 scan flops to the core chains, which then hold 1,085 or 1,086 flops. Its LEF
+and timing models are under ``views/port_stop/`` (written by run K3, held equal by run K4's
+``rebuilt``). On the ECO level the core setup slack at SS is +3.4 ps (run K4) against +13.7 ps,
+on the pacer's ready path through the stop term, and hold is unchanged. Release 1.2 is not
+signed off until a whole ``make signoff`` of its commit passes.
 
 Known limits
 ------------

@@ -39,6 +39,8 @@ K2    port stop ECO on    ECO,       +11.9 / +49.0    0           +2.4 / +7.5   
       R13's final         routed     (flow, SS)                   (flow, FF)
 K3    make eco-port-stop  ECO,       +11.9 / +49.0    0           +2.4 / +7.5    n/a       0      49,960     not recorded
       on R13's build      routed     (flow, SS)                   (flow, FF)
+K4    K3's build,         sign-off   +3.4 / +49.5     0           +2.6 / met     0         0      49,960     6,688 (sign-off)
+      ECO level                      (func, SS)                   (func, FF)
 ====  ==================  =========  ===============  ==========  =============  ========  =====  =========  ===================
 
 Hold before the clock tree is shown for reference only, since it is repaired after the tree.

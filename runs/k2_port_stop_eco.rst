@@ -147,29 +147,78 @@ K4: sign-off of the ECO level
 -----------------------------
 
 K4 is ``make signoff-port-stop THREADS=8 SIGNOFF_FLAGS=--record`` on K3's build (cores 0 to 7),
-started at 18:05 with K3's views copied into ``views/port_stop/`` by ``make
-port-stop-views-commit``, and the bench and model patches of ``eco/port_stop`` in the copy. The
-sign-off command's lock check had no lock folder to compare in that checkout (N/A). At 19:31,
-86 minutes in, these checks had passed, and the rest (``routing``, ``drc``, ``bench``,
-``mutants``, ``gatesim``, ``power``, ``ir``, ``rtl``, ``goals``, ``record``) were still running:
+from 18:05 to 19:45, with K3's views copied into ``views/port_stop/`` by ``make
+port-stop-views-commit`` and the bench and model patches of ``eco/port_stop`` in the copy. Beside
+it ran a local ``make ci`` (cores 8 to 11), the project checks below (cores 0 to 3) and bench runs
+of the patched copy (cores 12 to 14). The sign-off command had no lock folder to compare in that
+checkout (``lock`` N/A), and with ``--record`` it wrote the level's 22 figures to
+``runs/signoff.csv`` without comparing them.
 
 ::
 
-    PASS  rebuilt      3 of 3 items passed, 0 s
-    PASS  placement    4 of 4 items passed, 50 s
-    PASS  structure    7 of 7 items passed, 87 s
-    PASS  grid         7 of 7 items passed, 96 s
-    PASS  electrical   13 of 13 items passed, 162 s
     PASS  slack        36 of 36 items passed, 176 s
-    PASS  crossings    7 of 7 items passed, 213 s
-    PASS  macros       15 of 15 items passed, 231 s
-    PASS  design       14 of 14 items passed, 241 s
     PASS  frozen       5 of 5 items passed, 272 s
     PASS  equiv        6 of 6 items passed, 313 s
     PASS  clocks       16 of 16 items passed, 400 s
     PASS  lvs          7 of 7 items passed, 401 s
-    PASS  sdc          21 of 21 items passed, 401 s
     PASS  coverage     3 of 3 items passed, 5125 s
+    PASS  routing      5 of 5 items passed, 5328 s
+    PASS  bench        16 of 16 items passed, 5388 s
+    PASS  ir           2 of 2 items passed, 5578 s
+    PASS  gatesim      24 of 24 items passed, 5618 s
+    FAIL  rtl          4 of 6 items passed, 5689 s
+            fail registers: 2249 of 8137 registers' next states differ from the RTL: crd_data[0], ...
+            note: 19 registers of the RTL have no partner: u_credit_out.u_credit_fifo.u_sync_wr_gray.d[3], ...
+    PASS  drc          3 of 3 items passed, 5792 s
+    PASS  mutants      2 of 2 items passed, 5820 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF FAIL fosston_vcs_port_stop (not signed off): 28 passed; failed: rtl; not applicable: lock, antenna, levels, faults, record
+
+``rtl`` failed as it did in R14 and R4b, with registers left without a partner while the machine
+was busy, and ``equiv`` proved the same netlist against the patched RTL's synthesis. Run alone on
+K4's build afterwards (``--only rtl``, 403 s on cores 0 to 7 with nothing beside it), ``rtl``
+passed 7 of 7: the ECO's netlist matches the patched RTL, with 44 of 24,957 compare points on
+random cycles (release 1.1: 44 of 24,909).
+
+The ECO costs setup on the pacer's ready path, which now passes the stop term: the worst setup
+path at SS runs from ``u_pacer.charge_port_q[2]`` through the pacer term of port 15, the ECO's
+``eco_port_stop_ready_15`` (OR2) and that port's eligibility gate to the WRR count of port 11. The
+row-active paths keep their slack, and hold is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 10 28 10
+
+   * - Sign-off check
+     - Worst path in R13 (release 1.1)
+     - R13
+     - Worst path in K4 (ECO)
+     - K4
+   * - setup, SS, func
+     - ``gen_bank[7].u_bank.stage2_forward_modified_q`` to ``modified_row_q[37]``
+     - +13.7 ps
+     - ``u_pacer.charge_port_q[2]`` to ``u_class_sched.gen_class[11].count_q[1]``
+     - +3.4 ps
+   * - hold, FF, func and shift
+     - ``gen_bank[2].u_bank.entries[127]`` to ``entries[95]``
+     - +2.6 ps
+     - the same path
+     - +2.6 ps
+   * - hold, SS, func and shift
+     - ``u_flow_sched.gen_pointer[8].pointer_q[21]`` to ``gen_pointer[6].pointer_q[17]``
+     - +13.8 ps
+     - the same path
+     - +13.9 ps
+
+=================================  ====================  ====================
+Figure (sign-off command)          R13                   K4
+=================================  ====================  ====================
+synthesized cells                  42,558                42,866 (patched RTL)
+cell area                          6,675.6 um2           6,688.3 um2
+wire length                        242,780 um            244,536 um
+power                              79.0 mW               79.0 mW
+timed endpoints                    33,631                33,695
+=================================  ====================  ====================
 
 ``make port-stop-checks`` on the same build (cores 0 to 3) passed every project check on the
 ECO database:
@@ -188,8 +237,8 @@ view readback (SS model)          within 0.32 ps        within 0.33 ps
 four-state reset check (RTL)      pass                  pass (patched RTL)
 ================================  ====================  ====================
 
-The assertion cases of the patched copy were still running at landing; the first three fired
-as they should.
+The assertion cases ran on the patched copy too: each of the three named assertions fired on its
+broken copy, and none fired on the intact patched RTL.
 
 Known duplicates
 ----------------

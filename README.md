@@ -100,12 +100,16 @@ removed none, rerouted the 177 nets of the new cells and left the router's repor
 16 flops joined the seven core chains, which hold 1,085 or 1,086 flops. The worst row-active to
 grant path through an eligibility gate is the same before and after (142.5 ps of slack at SS).
 
-The level's sign-off (run K4, `make signoff-port-stop SIGNOFF_FLAGS=--record` on K3's build) had
-passed 15 checks when this was written, among them `slack` (36 of 36, both modes at SS and FF),
-`frozen` (on K2's database, the same layout: cells added 93, moved 0, removed 0, resized 0), `equiv` against the patched RTL's
-synthesis, `lvs`, `clocks`, `coverage` and `rebuilt` against the views now under
-`views/port_stop/`; `routing`, `drc`, `bench`, `mutants`, `gatesim`, `power`, `ir`, `rtl` and
-`record` were still running, and no verdict of K4 is claimed. Every project check passed on the
+The level's sign-off (run K4, `make signoff-port-stop SIGNOFF_FLAGS=--record` on K3's build) passed
+28 checks, among them `slack` (36 of 36: setup +3.4 ps at SS on the pacer's ready path, which now
+passes the stop term, against +13.7 ps in release 1.1; hold +2.6 ps at FF as before), `frozen`
+(on K2's database, the same layout: cells added 93, moved 0, removed 0, resized 0), `equiv`
+against the patched RTL's synthesis, `routing`, `drc`, `lvs`, `gatesim`, `bench`, `coverage`,
+`mutants`, `goals` and `rebuilt` against the views now under `views/port_stop/`, and wrote the
+level's figures to `runs/signoff.csv`. It failed `rtl`, with registers left unmatched as in
+release 1.1's R14 and R4b when the machine was busy beside it; run alone on K4's build, `rtl`
+passed 7 of 7 (44 of 24,957 compare points on random cycles), so K4 is not a pass of the level,
+but no check found a fault in the ECO. Every project check passed on the
 ECO database: rule report (0 trunk segments below M6, reserved tracks and padding held), clock
 report (core skew 60.9 ps, insertion 306.7 ps, macro leads 43.4 to 71.3 ps), cell report, scan
 shift through all eight chains, the four-state reset check of the patched RTL and the view
@@ -115,7 +119,8 @@ mutant check caught every mutant drawn (run B1).
 
 What is left for release 1.2 is the whole `make signoff THREADS=8 SIGNOFF_FLAGS=--release` of a
 clean checkout, which builds release 1.1, signs it off, runs the ECO and signs the ECO level off,
-one after the other. `signoff/pending` is empty. Release 1.1 (9680ac9) stays signed off and
+one after the other. From R13, K3 and K4 it should take about five hours, and it needs the machine
+to itself while `rtl` searches. `signoff/pending` is empty. Release 1.1 (9680ac9) stays signed off and
 buildable, and release 1.0 (3b1c87b) buildable.
 
 ### Release 1.1
