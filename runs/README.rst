@@ -189,6 +189,19 @@ R13   9680ac9, clean       GDS,          the release run of release 1.1 (whole `
                                          GDS (seeds 7 to 12): 0 violations
 S13   9680ac9, clean       bench         ``tb/depth_sweep.sh``: 625 M/s of status at depth 2, 4 and 8
       checkout
+R14   bf775f2, clean       GDS,          whole ``make signoff`` of release 1.1 beside the ECO trials:
+      checkout             sign-off      every stage database equal to R13's; ``rtl`` fails (4,030
+                                         registers), passes alone (R14a, 437 s)
+B1    patched copy         bench         patched bench, coverage and mutants: 12 of 12 runs, 99.07% /
+                                         98.70%, mutants 100% / 100%
+S14   patched copy         bench         depth sweep at depth 8: 625 M/s of status, 621.4 M/s of
+                                         credits; 623.5 M/s with five ports stopped
+R15   9e53356, clean       GDS, ECO,     first whole run of release 1.2: release 1.1's databases
+      checkout             sign-off      equal R13's, its sign-off fails ``rtl`` alone (29 passed);
+                                         ECO database equal K3's; the ECO level's sign-off had
+                                         passed 24 checks and was still running at landing
+Q1    R13's database       ``rtl``       runs Q1 to Q6: the register search alone, beside other runs
+                                         and starved of processor time, six passes (see the record)
 ====  ===================  ============  ==============================================================
 
 Records
@@ -207,3 +220,5 @@ Records
 * `Stacked clock trunk <r9_trunk_stacks.rst>`_ (runs R9, R10, W8 to W12 and F3 to F8)
 * `Held trunk and the release 1.1 runs <r11_trunk_hold.rst>`_ (runs W13, W14, F9, F10, R11, R12,
   R13 and S13)
+* `Release 1.2: the PORT_STOP ECO <k2_port_stop_eco.rst>`_ (runs R14, K1 to K4, B1, S14, R15 and
+  Q1 to Q6)

@@ -240,6 +240,98 @@ four-state reset check (RTL)      pass                  pass (patched RTL)
 The assertion cases ran on the patched copy too: each of the three named assertions fired on its
 broken copy, and none fired on the intact patched RTL.
 
+R15: the first whole run of release 1.2
+---------------------------------------
+
+R15 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` of a clean clone of 9e53356 with an empty
+build folder, on cores 0 to 7, started at 20:57 with the lock folder in place, so ``lock`` compared.
+Nothing else ran on the machine until the release 1.1 sign-off had ended; the ``rtl`` trials Q1
+to Q6 below ran on cores 8 to 14 from 23:57 to 00:55, while the ECO stage was routing and in the
+first six minutes of the ECO level's sign-off.
+
+Release 1.1 part. Every stage database from the floorplan to the final one, the synthesized and
+the final netlist equal R13's byte for byte; the GDS has R13's size and differs only in the date
+fields of its library and structure headers (137 records). The sign-off command passed 29 checks,
+``record`` among them (20 of 20 figures equal to R13's), and failed ``rtl`` alone:
+
+::
+
+    FAIL  rtl          4 of 6 items passed, 2851 s
+            fail registers: 4030 of 8116 registers' next states differ from the RTL: control_enable, crd_data[0], ...
+            fail macros: 1 of 890 macro inputs differ from the RTL: u_status_fifo.u_ram.u_macro/ren_in
+            note: 26 registers of the RTL have no partner: u_credit_out.u_credit_fifo.u_sync_wr_gray.d[3], ...
+            note: 24 registers of the final netlist have no partner: _74742_, _74743_, ...
+    SIGNOFF FAIL fosston_vcs (not signed off): 29 passed; failed: rtl; not applicable: frozen, antenna, levels, faults
+
+Every project check on release 1.1's database passed with R13's figures: readback (158 pins and
+1,360 reserved tracks, 0 differences; SS model within 0.32 ps) and its bad cases, clock report
+(core skew 60.9 ps, insertion 306.5 ps, leads 43.6 to 71.3 ps, fabric skew 19.1 ps), rule report
+(0 trunk segments below M6, reserved tracks and padding held), cell report (SLVT 0.8%, L 54.1%),
+scan shift through the eight chains, the four-state reset check and the assertion cases.
+Release 1.1 stays signed off by R13, whose database R15 rebuilt unchanged.
+
+ECO part. ``make eco-port-stop`` on R15's release 1.1 database gave K3's result: 87 cells from
+the edit, 93 in all with 6 hold buffers, the same scan order (longest hop 37.6 um into chain 7),
+177 nets routed again, and a final database and netlist equal K3's byte for byte. Its own report:
+
+::
+
+    eco port_stop: after the edit setup 11.9 ps, hold -15.0 ps, scan hold -15.0 ps, shift hold -14.0 ps
+    eco port_stop: after hold repair setup 11.9 ps, hold 2.4 ps, scan hold 2.4 ps, shift hold 4.6 ps
+    eco port_stop: 93 cells added, 177 nets routed again
+    eco port_stop: routed setup 11.9 ps, hold 2.4 ps, scan hold 2.4 ps, shift hold 4.6 ps
+
+The ECO level's sign-off (``make signoff-port-stop`` inside the run) had passed 24 checks when
+these records were written, 1 h 50 min after its start: ``lock``, ``rebuilt``, ``placement``,
+``grid``, ``size``, ``structure``, ``parasitics``, ``electrical``, ``design``, ``slack`` (36 of
+36), ``corners``, ``crossings``, ``frozen`` (5 of 5), ``lvs``, ``exceptions``, ``clocks``,
+``constrained``, ``sdc``, ``macros``, ``equiv``, ``bench``, ``power``, ``routing`` and
+``coverage``; ``ir``, ``gatesim``, ``rtl``, ``drc`` and ``mutants`` were still running, and
+``make port-stop-checks`` had not started. R15 therefore gives no verdict for either level:
+release 1.1's sign-off failed on ``rtl``, and the ECO level's had not ended. The check lines are
+in ``r15_excerpts.txt``.
+
+The register search of ``rtl``
+------------------------------
+
+``rtl`` gives one of two outcomes on release 1.1's database, and each is the same list of points
+every time: a pass with 44 points on random cycles (R13's list, 1,793 bytes), or the fail above,
+where the recoded registers of the credit FIFO's write pointer (``wr_bin_q`` and the merged
+``wr_gray_q`` bits that synthesis names ``u_sync_wr_gray.d``), ``u_config.index_q`` and
+``u_status_fifo.slots_q`` lose their partners and every register behind them differs (R14's and
+R15's lists are equal line for line). The fail came only in whole sign-off runs:
+
+=====  ==========================================  ================  =======  ========
+Run    How ``rtl`` ran                             Cores, ``-j``     Result   Time (s)
+=====  ==========================================  ================  =======  ========
+R13    whole release run (DRC draws on 8 to 14)    0 to 7            pass     3,152
+R14    whole run beside the ECO trials             0 to 7            fail     3,284
+K4     whole run of the ECO level beside CI        0 to 7            fail     5,689
+R15    whole release run, machine otherwise idle   0 to 7            fail     2,851
+R14a   ``--only rtl`` on R14's build               0 to 7            pass     437
+K4a    ``--only rtl`` on K4's build                0 to 7            pass     403
+Q1     ``--only rtl`` beside R15's ECO stage       8 to 11, 4        pass     502
+Q2     as Q1 with 12 busy loops on its 3 cores     12 to 14, 3       pass     1,968
+Q3     as Q2 with ``patience = 6``                 12 to 14, 3       pass     2,192
+Q4     ``--only rtl``                              8 and 9, 2        pass     563
+Q5     ``--only rtl``                              10 and 11, 2      pass     549
+Q6     ``--only rtl,mutants``                      8 to 14, 7        pass     564
+=====  ==========================================  ================  =======  ========
+
+Q1 to Q6 ran on R13's database in another clone. So starving the check of processor time (Q2, about
+five times slower) does not give the fail, nor does ``mutants`` running beside it (Q6, stopped once
+``rtl`` had passed). Runs R3a and R4b of release 1.0's RTL failed with the same 4,030 registers,
+while the whole runs R5, R6 and R11 to R13 passed. The setting ``patience = 2`` in both sign-off
+configurations, added after R3a on the belief that the register search ran out of time on a
+loaded machine, did not keep R4b, R14, K4 and R15 from failing. In the whole runs the check spends about 40 minutes between reading the netlist and
+reading the optimised RTL, and only the failing runs write their list within about a minute of
+the last ABC call; where the outcome is decided was not found, and the sign-off command's code was
+not read. One pattern stands in the logs: in the passing whole runs ``rtl`` ended last (R5, R6, R13; in R13
+``mutants`` and ``drc`` ended before its random cycles began), and in the failing ones it wrote
+its list while ``mutants`` and ``drc`` were still in their last minutes (R14, R15, K4). This is a
+lead for the next whole run, which logs the machine's memory beside it, not a cause. A whole run
+can pass (R13), so the next whole run of this commit may pass as it stands.
+
 Known duplicates
 ----------------
 

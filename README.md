@@ -20,16 +20,19 @@ pictures (with their drawing script under `runs/`). The later ones add release 1
 (`eco/`, its sign-off configuration, the patched copy's targets) and move the final-database
 targets of the Makefile into `flow/final.mk`; release 1.1's RTL, flow scripts, constraints, views
 and sign-off files stay as they were, and so do its stage inputs, so make rebuilds its database
-unchanged (run R14, a whole `make signoff` of bf775f2 on this machine, rebuilt every stage
-database byte for byte as R13's). Release 1.0 (commit 3b1c87b) is not signed off: the sign-off
+unchanged (runs R14, a whole `make signoff` of bf775f2, and R15, one of 9e53356, each rebuilt every
+stage database byte for byte as R13's). Release 1.0 (commit 3b1c87b) is not signed off: the sign-off
 command passes it, but its rule report fails on 1,103 clock trunk segments below M6. Release 1.0
 stays buildable from commit 3b1c87b.
 
 **Release 1.2, the `PORT_STOP` register as a functional ECO on release 1.1's final database, is
-not signed off yet.** Its patches, ECO stage and sign-off configuration are in, and the ECO stage
-has run as `make` runs it on a rebuild of release 1.1's final database (run K3; see Status), but
-the whole `make signoff` of a release 1.2 commit, which builds release 1.1, signs it off, runs the
-ECO and signs that off, has not run. Release 1.1 (9680ac9) stays signed off and buildable.
+not signed off.** Its patches, ECO stage and sign-off configuration are in. Its first whole run,
+R15 (`make signoff THREADS=8 SIGNOFF_FLAGS=--release` of a clean checkout of 9e53356), rebuilt
+release 1.1's database unchanged, but the sign-off command's `rtl` check failed on it, as it did
+in R14, while every other check and every project check passed; the ECO stage then gave run K3's database byte for byte (93 cells added, none moved or removed, 177 nets routed again), and the ECO level's sign-off had passed 24 checks, `frozen`, `equiv`, `slack`, `lvs`, `routing`, `bench` and `coverage` among them, with `ir`, `gatesim`, `rtl`, `drc` and `mutants` still running when this was written. The same `rtl` check
+passes each time it runs alone on that database (six runs, Q1 to Q6), and the cause of the
+whole-run failures is not found yet (see Status). Release 1.1 (9680ac9) stays signed off by R13
+and buildable.
 
 ![Routed Fosston-VCS](runs/routed_r13.png)
 
@@ -117,11 +120,29 @@ readback (within 0.33 ps). The patched bench adds two runs (`port_stop`, and the
 five ports stopped); on it the patched RTL reached 99.1% of lines and 98.7% of branches and the
 mutant check caught every mutant drawn (run B1).
 
-What is left for release 1.2 is the whole `make signoff THREADS=8 SIGNOFF_FLAGS=--release` of a
-clean checkout, which builds release 1.1, signs it off, runs the ECO and signs the ECO level off,
-one after the other. From R13, K3 and K4 it should take about five hours, and it needs the machine
-to itself while `rtl` searches. `signoff/pending` is empty. Release 1.1 (9680ac9) stays signed off and
-buildable, and release 1.0 (3b1c87b) buildable.
+The first whole run of release 1.2, R15 (a clean checkout of 9e53356, an empty build folder,
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` on cores 0 to 7, from 20:57), rebuilt every stage
+database of release 1.1 byte for byte as R13's. Release 1.1's sign-off passed 29 checks, `record`
+(R13's figures) and `lock` among them, and failed `rtl`: the registers that synthesis recoded
+(the credit FIFO's write pointer with its merged Gray bit, `u_config.index_q`,
+`u_status_fifo.slots_q`) found no partner, and 4,030 registers behind them were left unproved, the
+same list as in R14, R4b and R3a. Every project check on release 1.1's database passed with R13's
+figures. The ECO stage gave run K3's final database and netlist byte for byte (87 mapped cells and 6 hold
+buffers added, none moved or removed, 177 nets routed again, routed setup +11.9 ps and hold
++2.4 ps in the stage's own timing). The ECO level's sign-off had passed 24 checks (`lock`,
+`rebuilt`, `frozen` 5 of 5, `equiv`, `slack` 36 of 36, `lvs`, `clocks`, `routing`, `bench`,
+`coverage` and the rest) and was still running `ir`, `gatesim`, `rtl`, `drc` and `mutants` when
+these records were written, so its verdict and the project checks on the ECO database from R15
+are not in; K4's results on the same database stand as described above.
+
+`rtl` passed every time it ran outside a whole sign-off on that database: alone (R14a, K4a), on
+cores beside other runs, starved about five times of processor time, with `patience = 6`, and
+beside `mutants` (runs Q1 to Q6). In whole runs it passed in R5, R6 and R11 to R13 and failed in
+R3a, R4b, R14, K4 and R15; in the passing ones it ended after `mutants` and `drc`, in the failing
+ones before them. The cause is not found, and the sign-off command's code was not read; the record
+`runs/k2_port_stop_eco.rst` has the table. So the next whole run of this commit may pass as it
+stands. `signoff/pending` is empty. Release 1.1 (9680ac9) stays signed off and buildable, and
+release 1.0 (3b1c87b) buildable.
 
 ### Release 1.1
 
