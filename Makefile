@@ -251,7 +251,7 @@ port-stop-views-commit: port-stop-final
 	cp $(PORT_STOP_DIR)/views/$(DESIGN).lef $(PORT_STOP_DIR)/views/$(DESIGN)_ss.lib $(PORT_STOP_DIR)/views/$(DESIGN)_ff.lib views/port_stop/
 
 signoff-port-stop: port-stop-final port-stop-synth
-	signoff run signoff/fosston_vcs_port_stop.toml --out build/signoff/port_stop $(SIGNOFF_FLAGS)
+	signoff run signoff/fosston_vcs_port_stop.toml -j $(THREADS) --out build/signoff/port_stop $(SIGNOFF_FLAGS)
 
 ci-port-stop: port-stop-src
 	signoff run signoff/fosston_vcs_port_stop.toml --only lock,design,bench --out build/signoff/ci-port-stop
@@ -259,7 +259,8 @@ ci-port-stop: port-stop-src
 # The whole sign-off: the block from a clean build to GDS, the sign-off command and the
 # project's own checks; it runs for hours, outside CI, and each part runs even when one fails.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which the record check
-# then holds every later whole run to.
+# then holds every later whole run to. Both sign-off runs take -j $(THREADS), so the command's
+# own concurrency is pinned as the flow's thread count is.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: $(BUILD_DIR)/7_final.gds
@@ -267,7 +268,7 @@ signoff: $(BUILD_DIR)/7_final.gds
 	$(MAKE) views || status=1; \
 	$(MAKE) views-readback || status=1; \
 	$(MAKE) views-readback-bad || status=1; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) layout-checks || status=1; \
 	$(MAKE) layout-checks-bad || status=1; \
 	$(MAKE) scan-shift SCAN_ODB=$(FINAL).odb || status=1; \
