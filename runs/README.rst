@@ -202,6 +202,16 @@ R15   9e53356, clean       GDS, ECO,     first whole run of release 1.2: release
                                          passed 24 checks and was still running at landing
 Q1    R13's database       ``rtl``       runs Q1 to Q6: the register search alone, beside other runs
                                          and starved of processor time, six passes (see the record)
+R16   e25b872, clean       GDS, ECO,     second whole run of release 1.2 (``-j 8``, 4 h 20 min): release
+      checkout             sign-off      1.1 SIGNOFF PASS (30 checks) with every project check; ECO
+                                         stage as K3; the ECO level passes 30 checks and fails
+                                         ``rtl`` alone; every project check passes on it
+E2    e25b872, clean       GDS           release 1.1 on 4 threads beside R16: every database and the
+      checkout                           final netlist equal R16's
+Q7    E2's database        sign-off      whole sign-off without ``-j``: ``rtl`` passes (``rebuilt``
+                                         fails: E2 wrote no views)
+Q8    R16's databases      ``rtl``       runs Q8 to Q10: ``--only rtl`` with 4 and 1 cores, on the
+                                         ECO level that failed in R16 and on release 1.1: three passes
 ====  ===================  ============  ==============================================================
 
 Records
@@ -220,5 +230,5 @@ Records
 * `Stacked clock trunk <r9_trunk_stacks.rst>`_ (runs R9, R10, W8 to W12 and F3 to F8)
 * `Held trunk and the release 1.1 runs <r11_trunk_hold.rst>`_ (runs W13, W14, F9, F10, R11, R12,
   R13 and S13)
-* `Release 1.2: the PORT_STOP ECO <k2_port_stop_eco.rst>`_ (runs R14, K1 to K4, B1, S14, R15 and
-  Q1 to Q6)
+* `Release 1.2: the PORT_STOP ECO <k2_port_stop_eco.rst>`_ (runs R14, K1 to K4, B1, S14, R15,
+  R16, E2 and Q1 to Q10)

@@ -291,6 +291,61 @@ these records were written, 1 h 50 min after its start: ``lock``, ``rebuilt``, `
 release 1.1's sign-off failed on ``rtl``, and the ECO level's had not ended. The check lines are
 in ``r15_excerpts.txt``.
 
+R16: the second whole run of release 1.2
+----------------------------------------
+
+R16 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` of a clean clone of e25b872 with an empty
+build folder, on cores 0 to 7, from 11:38:35, with the lock folder in place. e25b872 differs from
+9e53356 only in the Makefile: both sign-off runs of the whole run now take ``-j $(THREADS)``, so
+the sign-off command may run up to eight checks at a time (without the option, two at a time
+were seen running). Beside
+it ran a rebuild of release 1.1 on cores 8 to 11 (4 threads, run E2, from 11:40 to 14:09) and
+then the ``rtl`` runs below.
+
+This run is on a new machine, where R13's and K3's databases were not at hand, so its databases
+are compared with theirs through the sign-off command's ``rebuilt``, ``record`` and ``frozen``
+checks and the ECO stage's report, not byte for byte.
+
+Release 1.1 part. Synthesis ended at 11:40, routing at 12:52 and the GDS at 13:12 (1 h 34 min in
+all). The sign-off command ran from 13:18 to 13:58 and gave **SIGNOFF PASS**
+for ``fosston_vcs`` (30 checks, ``rtl`` 7 of 7 among them, ``record`` 20 of 20 against R13's
+figures, ``rebuilt`` 3 of 3), and every project check passed with R13's figures: readback (0
+differences; SS model within 0.32 ps) and its bad cases, clock report (core skew 60.9 ps,
+insertion 306.5 ps, leads 43.6 to 71.3 ps, fabric skew 19.1 ps), rule report (0 trunk segments
+below M6, reserved tracks and padding held), cell report (SLVT 0.8%, L 54.1%), scan shift through
+the eight chains, the four-state reset check and the assertion cases. E2's synthesized netlist,
+its floorplan, placement, clock tree, routing and final databases, final netlist and DEF are equal
+byte for byte to R16's (its SPEF was not compared beyond a differing checksum), so four threads and
+eight give the same block.
+
+ECO part. ``make eco-port-stop`` (ended at 14:31) gave K3's result again: 87 cells from the edit,
+93 in all, 177 nets routed again, routed setup +11.9 ps and hold +2.4 ps in the stage's own
+timing, line for line as R15's report (in ``r15_excerpts.txt``), which equalled K3's. The ECO level's sign-off ran from 14:38 to 15:47 and passed 30 checks, among them
+``frozen`` 5 of 5 (cells added 93, moved 0, removed 0, resized 0, nets rerouted 223), ``equiv``,
+``slack`` 36 of 36 (setup +3.4 ps at SS, hold +2.6 ps at FF, as K4), ``lvs``, ``drc``,
+``routing``, ``gatesim`` 24 of 24, ``bench`` 16 of 16, ``coverage``, ``mutants``, ``goals`` and
+``record`` (24 of 24 against K4's figures in ``runs/signoff.csv``). It failed ``rtl`` as K4 did,
+with the same counts:
+
+::
+
+    FAIL  rtl          4 of 6 items passed, 4170 s
+            fail registers: 2249 of 8137 registers' next states differ from the RTL: crd_data[0], ...
+            fail macros: 1 of 890 macro inputs differ from the RTL: u_status_fifo.u_ram.u_macro/ren_in
+            note: 19 registers of the RTL have no partner: u_credit_out.u_credit_fifo.u_sync_wr_gray.d[3], ...
+            note: 17 registers of the final netlist have no partner: _74742_, _74743_, ...
+    SIGNOFF FAIL fosston_vcs_port_stop (not signed off): 30 passed; failed: rtl; not applicable: antenna, levels, faults
+
+Every project check on the ECO database passed: readback (158 pins and 1,360 reserved tracks, 0
+differences; SS model within 0.33 ps), clock report (core skew 60.9 ps, insertion 306.7 ps,
+leads 43.4 to 71.3 ps, fabric skew 19.0 ps), rule report (0 trunk segments below M6), cell report
+(SLVT 0.8%, L 54.1%), scan shift through the eight chains (1,085 and 1,086 flops in the core
+chains), the four-state reset check of the patched RTL and the assertion cases. ``make signoff``
+ended at 15:58:07 with status 2, from the ECO level's ``rtl`` alone.
+
+So R16 signs off release 1.1 again (its second whole pass after R13, now from e25b872) and does not
+sign off release 1.2. The check lines are in ``r16_excerpts.txt``.
+
 The register search of ``rtl``
 ------------------------------
 
@@ -316,6 +371,12 @@ Q3     as Q2 with ``patience = 6``                 12 to 14, 3       pass     2,
 Q4     ``--only rtl``                              8 and 9, 2        pass     563
 Q5     ``--only rtl``                              10 and 11, 2      pass     549
 Q6     ``--only rtl,mutants``                      8 to 14, 7        pass     564
+R16    whole release run, release 1.1              0 to 7, 8         pass     2,394
+R16    whole release run, ECO level                0 to 7, 8         fail     4,170
+Q7     whole sign-off of E2's build, no ``-j``     8 to 11           pass     4,258
+Q8     ``--only rtl`` on R16's ECO build           8 to 11, 4        pass     269
+Q9     ``--only rtl`` on R16's ECO build           12, 1             pass     260
+Q10    ``--only rtl`` on R16's release 1.1 build   13, 1             pass     283
 =====  ==========================================  ================  =======  ========
 
 Q1 to Q6 ran on R13's database in another clone. So starving the check of processor time (Q2, about
@@ -331,6 +392,28 @@ not read. One pattern stands in the logs: in the passing whole runs ``rtl`` ende
 its list while ``mutants`` and ``drc`` were still in their last minutes (R14, R15, K4). This is a
 lead for the next whole run, which logs the machine's memory beside it, not a cause. A whole run
 can pass (R13), so the next whole run of this commit may pass as it stands.
+
+R16 and Q7 undo that lead: in R16's ECO level ``rtl`` ended last, after ``mutants`` and ``drc``,
+and failed; in Q7 (a whole sign-off of release 1.1 on E2's build, which equals R16's, with the
+command's default concurrency on cores 8 to 11; ``rebuilt`` failed there only because E2 wrote no
+views) it ended before ``drc`` and ``mutants`` and passed. Pinning ``-j 8`` did not remove the
+fail either. Memory stayed at or below 37.5 GB of 47 through R16, with E2 beside it.
+
+The check's own folder (``build/signoff/NAME/rtl``, its Yosys scripts, command lines and
+results) shows what differs between the two outcomes. In every run it reads the RTL twice, as
+written and optimised (``synth -run coarse:fine``, ``opt -full``), then runs ABC on what is left
+and, in a pass, the random runs. Alone, the optimised reading follows the first within two
+minutes; in a whole run it comes 35 to 65 minutes later, within a minute or two of the end of ``gatesim``
+(R16 both levels, Q7). In the fails the
+RTL side holds fewer registers than in the passes (ECO level: 8,137 against 8,159 for next
+states, 7,899 against 7,921 for clocks and resets; release 1.1: 8,116 against 8,143), the
+recoded registers named above find no partner, and the check ends about 20 s after ABC with six
+items, the ``random`` item missing. Q8 and Q9, on the very files of R16's failed ECO level, passed
+with seven items and R13's list of 44 points (1,793 bytes, equal in Q8, Q9 and Q10). So the
+sign-off command gives two verdicts on byte-identical inputs. The files that the check's scripts
+read were last written before the level's sign-off began (the patched copy of the RTL at 14:36:33,
+the final netlist at 14:30:15). Where the register count is
+decided was not found, and the sign-off command's code was not read.
 
 Known duplicates
 ----------------

@@ -21,18 +21,23 @@ pictures (with their drawing script under `runs/`). The later ones add release 1
 targets of the Makefile into `flow/final.mk`; release 1.1's RTL, flow scripts, constraints, views
 and sign-off files stay as they were, and so do its stage inputs, so make rebuilds its database
 unchanged (runs R14, a whole `make signoff` of bf775f2, and R15, one of 9e53356, each rebuilt every
-stage database byte for byte as R13's). Release 1.0 (commit 3b1c87b) is not signed off: the sign-off
+stage database byte for byte as R13's; R16, one of e25b872 on a new machine, rebuilt it with R13's
+figures and views). Release 1.0 (commit 3b1c87b) is not signed off: the sign-off
 command passes it, but its rule report fails on 1,103 clock trunk segments below M6. Release 1.0
 stays buildable from commit 3b1c87b.
 
 **Release 1.2, the `PORT_STOP` register as a functional ECO on release 1.1's final database, is
-not signed off.** Its patches, ECO stage and sign-off configuration are in. Its first whole run,
-R15 (`make signoff THREADS=8 SIGNOFF_FLAGS=--release` of a clean checkout of 9e53356), rebuilt
-release 1.1's database unchanged, but the sign-off command's `rtl` check failed on it, as it did
-in R14, while every other check and every project check passed; the ECO stage then gave run K3's database byte for byte (93 cells added, none moved or removed, 177 nets routed again), and the ECO level's sign-off had passed 24 checks, `frozen`, `equiv`, `slack`, `lvs`, `routing`, `bench` and `coverage` among them, with `ir`, `gatesim`, `rtl`, `drc` and `mutants` still running when this was written. The same `rtl` check
-passes each time it runs alone on that database (six runs, Q1 to Q6), and the cause of the
-whole-run failures is not found yet (see Status). Release 1.1 (9680ac9) stays signed off by R13
-and buildable.
+not signed off.** Its patches, ECO stage and sign-off configuration are in. Its second whole run,
+R16 (`make signoff THREADS=8 SIGNOFF_FLAGS=--release` of a clean checkout of e25b872, 4 h 20 min),
+rebuilt release 1.1 with R13's figures and views and gave SIGNOFF PASS for it with every project
+check passing; the ECO stage then gave run K3's result (93 cells added, none moved or removed, 177
+nets routed again), and the ECO level's sign-off passed 30 checks (`frozen`, `equiv`,
+`slack` with setup +3.4 ps and hold +2.6 ps, `lvs`, `drc`, `gatesim`, `bench`, `coverage`,
+`mutants`, `record` among them) and failed `rtl` alone, as in run K4; every project check passed
+on the ECO database. The same `rtl` check, run on R16's own ECO build without the other checks,
+passed (runs Q8 and Q9, 44 of 24,957 compare points on random cycles). So the sign-off command
+gives two verdicts on the same files, and the cause is not found (see Status). Release 1.1
+(9680ac9) stays signed off by R13, and R16 passed it again from e25b872.
 
 ![Routed Fosston-VCS](runs/routed_r13.png)
 
@@ -120,29 +125,46 @@ readback (within 0.33 ps). The patched bench adds two runs (`port_stop`, and the
 five ports stopped); on it the patched RTL reached 99.1% of lines and 98.7% of branches and the
 mutant check caught every mutant drawn (run B1).
 
-The first whole run of release 1.2, R15 (a clean checkout of 9e53356, an empty build folder,
-`make signoff THREADS=8 SIGNOFF_FLAGS=--release` on cores 0 to 7, from 20:57), rebuilt every stage
-database of release 1.1 byte for byte as R13's. Release 1.1's sign-off passed 29 checks, `record`
-(R13's figures) and `lock` among them, and failed `rtl`: the registers that synthesis recoded
-(the credit FIFO's write pointer with its merged Gray bit, `u_config.index_q`,
-`u_status_fifo.slots_q`) found no partner, and 4,030 registers behind them were left unproved, the
-same list as in R14, R4b and R3a. Every project check on release 1.1's database passed with R13's
-figures. The ECO stage gave run K3's final database and netlist byte for byte (87 mapped cells and 6 hold
-buffers added, none moved or removed, 177 nets routed again, routed setup +11.9 ps and hold
-+2.4 ps in the stage's own timing). The ECO level's sign-off had passed 24 checks (`lock`,
-`rebuilt`, `frozen` 5 of 5, `equiv`, `slack` 36 of 36, `lvs`, `clocks`, `routing`, `bench`,
-`coverage` and the rest) and was still running `ir`, `gatesim`, `rtl`, `drc` and `mutants` when
-these records were written, so its verdict and the project checks on the ECO database from R15
-are not in; K4's results on the same database stand as described above.
+The first whole run of release 1.2, R15 (a clean checkout of 9e53356), rebuilt release 1.1's
+databases byte for byte as R13's, failed release 1.1's `rtl` and gave K3's ECO database; it ended
+with the session before the ECO level's verdict. The second, R16 (a clean checkout of e25b872, an
+empty build folder, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on cores 0 to 7, from 11:38
+to 15:58), is the run whose figures this section and the release 1.2 paragraph at the top give. e25b872 pins the sign-off
+command's concurrency to the thread count (`-j $(THREADS)`) and changes nothing else:
 
-`rtl` passed every time it ran outside a whole sign-off on that database: alone (R14a, K4a), on
-cores beside other runs, starved about five times of processor time, with `patience = 6`, and
-beside `mutants` (runs Q1 to Q6). In whole runs it passed in R5, R6 and R11 to R13 and failed in
-R3a, R4b, R14, K4 and R15; in the passing ones it ended after `mutants` and `drc`, in the failing
-ones before them. The cause is not found, and the sign-off command's code was not read; the record
-`runs/k2_port_stop_eco.rst` has the table. So the next whole run of this commit may pass as it
-stands. `signoff/pending` is empty. Release 1.1 (9680ac9) stays signed off and buildable, and
-release 1.0 (3b1c87b) buildable.
+- Release 1.1: R13's figures (`record` 20 of 20) and views (`rebuilt` 3 of 3); R13's databases
+  were not on this machine to compare byte for byte, but a 4-thread rebuild beside R16 (E2) gave
+  R16's databases and netlists byte for byte; **SIGNOFF PASS** (30 checks, `rtl` 7 of 7) and every project check passed with R13's figures.
+- ECO stage: K3's result (93 cells added, 0 moved or removed, 177 nets routed again; stage timing
+  setup +11.9 ps, hold +2.4 ps, as K3).
+- ECO level's sign-off: 30 checks passed, `frozen` 5 of 5 (added 93, moved 0, removed 0, resized
+  0, nets rerouted 223), `equiv`, `slack` 36 of 36 (setup +3.4 ps at SS, hold +2.6 ps at FF, SS
+  hold +13.9 ps), `lvs`, `drc`, `routing`, `gatesim`, `bench`, `coverage`, `mutants`, `goals` and
+  `record` 24 of 24 against K4's figures; `rtl` failed as in K4 (2,249 of 8,137 registers
+  unproved, 19 RTL registers without partner: the credit FIFO's write pointer and its merged Gray
+  bit, `u_config.index_q`, `u_status_fifo.slots_q`), so the level is not signed off.
+- Project checks on the ECO database: all passed (readback within 0.33 ps, core skew 60.9 ps,
+  insertion 306.7 ps, macro leads 43.4 to 71.3 ps, 0 trunk segments below M6, SLVT 0.8%, scan
+  shift through all eight chains, four-state reset check, assertion cases).
+
+`rtl` on R16's own ECO files passed when run without the other checks, on four cores and on one
+(runs Q8 and Q9, 269 and 260 s, 44 of 24,957 compare points on random cycles), and on release
+1.1's (Q10). Over all runs it has passed each of the eleven times that it ran outside a whole sign-off
+(Q6 beside `mutants` only) and failed in six of thirteen whole sign-offs. On the very same files
+it has given both verdicts: R16's ECO level failed, and Q8 and Q9 passed on R16's build; on the
+previous machine R13 passed and R14 and R15 failed on databases equal byte for byte. So the
+sign-off command gives two verdicts on the same inputs. Its own folder shows the difference: in
+the fails it counts 22 to 27 fewer RTL registers, the recoded registers find no partner and the random runs are
+not made. In whole runs that reading comes after `gatesim` ends; neither pinning `-j 8` (R16) nor
+the order in which the checks end (Q7, a whole sign-off that passed) decides it. The cause is
+not found, and the sign-off command's code was not read; `runs/k2_port_stop_eco.rst` has the
+table of runs. A check that gives two verdicts on the same inputs is a
+fault of the sign-off command; it belongs in `signoff/pending` as a row whose reason starts with
+`tool:`, with the smallest own check standing in for it (here a comparison of the patched RTL
+with the ECO netlist that does not go through the command). Neither the row nor that check is
+written yet, so `signoff/pending` is empty, and release 1.2 stays not signed off until a whole
+run gives SIGNOFF PASS for both levels. Release 1.1 (9680ac9) stays signed off and buildable, and release 1.0 (3b1c87b)
+buildable.
 
 ### Release 1.1
 
