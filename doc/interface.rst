@@ -93,6 +93,7 @@ Word   Tags           Bits     Content
 0      ``stat_sof``   [63:16]  destination address, must be 48'h0022_680D_9248
                       [15:0]   protocol, must be 16'h0800
 1..n   none           [61:60]  opcode: 0 no operation, 1 write, 2 read, 3 no operation
+                      [59:48]  reserved: sent as 0, ignored by the command, covered by the CRC
                       [47:32]  register address
                       [31:0]   write data (ignored for a read)
 last   ``stat_eof``   [31:0]   CRC-32 over words 0 to n
@@ -123,13 +124,16 @@ header matches, CRC does not                    ``PKT_CRC``
 A framing error takes precedence over a foreign header, which takes precedence over a bad CRC.
 A start word while a packet is open ends the open packet as a framing error and opens the new
 one. A word with both tags while a packet is open therefore adds two to ``PKT_FRAME``: one for the
-open packet and one for the packet that is too short. ``PKT_GOOD`` counts a packet when its first
-command starts, so a read of ``PKT_GOOD`` inside a packet includes that packet. A packet of more than eight commands stays open until its end word and is then counted as
+open packet and one for the packet that is too short. ``PKT_GOOD`` counts a good packet when it
+starts to execute, so a packet without commands is counted, and a read of ``PKT_GOOD`` inside a
+packet includes that packet. A packet of more than eight commands stays open until its end word and is then counted as
 a framing error. Packet data words are never taken as status messages.
 
 After ``rst_fab_n`` the block cannot know whether the sender was inside a packet. It therefore
 drops every word up to and including the first word with ``stat_eof``, or up to the first word
 with ``stat_sof``, which opens a packet as usual. Dropped words are counted in ``RX_DROP``.
+A word with both tags also ends the resynchronization, as a packet that is too short
+(``PKT_FRAME``, not ``RX_DROP``).
 A sender that was reset as well, or that has no packet open, sends one word with ``stat_eof``
 alone (a resynchronization word) before it sends status messages.
 
@@ -157,6 +161,7 @@ Registers
 ---------
 
 Addresses are 16-bit words. Reads of unlisted addresses return 0 and writes to them are ignored.
+Bits outside a register's listed fields read 0 and ignore writes.
 Counters are 32 bits, count up, wrap, are read only and are cleared by ``rst_core_n``, except
 ``RX_DROP``, which is cleared by ``rst_fab_n``.
 
@@ -185,7 +190,8 @@ Address           Name              Access  Reset    Content
                                                      and deficit are kept
 ================  ================  ======  =======  ==============================================
 
-``RX_DROP`` crosses from the fabric clock and can lag by a few cycles. ``CREDIT_CNT`` can run
+``RX_DROP`` crosses from the fabric clock. A read counts every word dropped before its packet's
+start word, and may count words dropped after it. ``CREDIT_CNT`` can run
 ahead of the credits seen on the link by the up to 16 messages held in the credit FIFO.
 
 ``PORT_STOP`` was added in release 1.2 as a functional ECO. In release 1.1 its address is
@@ -218,8 +224,8 @@ credits in a row when it resumes, after which it runs at its rate again.
 
 **Classes.** In the chosen port, class 7 goes first if active, then class 6 (strict priority).
 Otherwise classes 5 to 0 share by weighted round robin: a class gets ``WRR weight + 1`` picks in a
-row before the turn passes to the next active class, going down from 5 to 0 and wrapping. An
-inactive class loses its turn. Picks that reach the VOQ's bank are counted here, whether or not
+row, then the turn moves to the class below (5 after 0), and each pick serves the first class at
+or below the turn that is active at that pick, so an inactive class loses its turn. Picks that reach the VOQ's bank are counted here, whether or not
 they earn a credit. A pick that ends early, because its row turned out empty or its bank queue had
 no room, is not counted.
 
@@ -306,14 +312,17 @@ lost. ``stat_ready`` falls within 10 ``clk_fab`` cycles of the assertion, before
 enters reset, and ``crd_valid`` falls at the same time. After release the block clears its
 memories for 256 core cycles and raises ``stat_ready`` within 400 ns of the release. A packet
 that was open is not applied. Its remaining words are dropped by the core, and its end word is
-counted only if it is a framing error (``PKT_FRAME``). The receiver's framing continues.
+counted only if it is a framing error (``PKT_FRAME``). A start word that ends it counts nothing
+for it. The receiver's framing continues.
 
 ``rst_fab_n`` alone clears the receiver's framing state and ``RX_DROP`` and empties both FIFOs.
 ``stat_ready`` and ``crd_valid`` are low from 4 ``clk_fab`` cycles after the assertion until
 after the release. The core keeps its flow state, bitmap, registers (``PORT_STOP`` among them)
 and counters. Picks in
 flight are completed without sending their credits, so those credits are lost, and a packet
-that was open is not applied. After release the receiver resynchronizes as described under
+that was open is not applied. Words still in the status FIFO are lost and counted nowhere, whole
+packets among them. A packet whose commands are being carried out stops: the commands already
+carried out stand, and the rest, with the responses of its reads, are dropped. After release the receiver resynchronizes as described under
 Configuration packets. ``stat_ready`` rises within 32 ``clk_fab`` cycles of the release.
 
 Both resets together act as ``rst_core_n`` and ``rst_fab_n`` alone, in either order of release.
