@@ -210,8 +210,9 @@ E2    e25b872, clean       GDS           release 1.1 on 4 threads beside R16: ev
       checkout                           final netlist equal R16's
 Q7    E2's database        sign-off      whole sign-off without ``-j``: ``rtl`` passes (``rebuilt``
                                          fails: E2 wrote no views)
-Q8    R16's databases      ``rtl``       runs Q8 to Q10: ``--only rtl`` with 4 and 1 cores, on the
-                                         ECO level that failed in R16 and on release 1.1: three passes
+Q8    R16's databases      ``rtl``       runs Q8 to Q10 and Q12: ``--only rtl`` with 4 and 1 cores, on
+                                         the ECO level that failed in R16 and on release 1.1: four
+                                         passes (Q12 with a trial ``tool:`` row)
 ====  ===================  ============  ==============================================================
 
 Records
@@ -231,4 +232,4 @@ Records
 * `Held trunk and the release 1.1 runs <r11_trunk_hold.rst>`_ (runs W13, W14, F9, F10, R11, R12,
   R13 and S13)
 * `Release 1.2: the PORT_STOP ECO <k2_port_stop_eco.rst>`_ (runs R14, K1 to K4, B1, S14, R15,
-  R16, E2 and Q1 to Q10)
+  R16, E2, Q1 to Q10 and Q12)

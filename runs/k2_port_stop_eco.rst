@@ -377,6 +377,7 @@ Q7     whole sign-off of E2's build, no ``-j``     8 to 11           pass     4,
 Q8     ``--only rtl`` on R16's ECO build           8 to 11, 4        pass     269
 Q9     ``--only rtl`` on R16's ECO build           12, 1             pass     260
 Q10    ``--only rtl`` on R16's release 1.1 build   13, 1             pass     283
+Q12    as Q8, trial ``tool:`` row (see below)      8 to 11, 4        pass     271
 =====  ==========================================  ================  =======  ========
 
 Q1 to Q6 ran on R13's database in another clone. So starving the check of processor time (Q2, about
@@ -414,6 +415,12 @@ sign-off command gives two verdicts on byte-identical inputs. The files that the
 read were last written before the level's sign-off began (the patched copy of the RTL at 14:36:33,
 the final netlist at 14:30:15). Where the register count is
 decided was not found, and the sign-off command's code was not read.
+
+Q12 ran Q8 again with a trial row ``fosston_vcs_port_stop:rtl`` (reason starting with ``tool:``)
+added to ``signoff/pending`` in R16's scratch clone only: ``rtl`` passed, and the command printed
+the note "nothing fails under the pending row fosston_vcs_port_stop:rtl in signoff 1.6d: remove
+the row if its fault is mended" without failing the run. A row for this fault therefore does not
+break a run in which ``rtl`` passes.
 
 Known duplicates
 ----------------

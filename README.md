@@ -128,9 +128,10 @@ mutant check caught every mutant drawn (run B1).
 The first whole run of release 1.2, R15 (a clean checkout of 9e53356), rebuilt release 1.1's
 databases byte for byte as R13's, failed release 1.1's `rtl` and gave K3's ECO database; it ended
 with the session before the ECO level's verdict. The second, R16 (a clean checkout of e25b872, an
-empty build folder, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on cores 0 to 7, from 11:38
-to 15:58), is the run whose figures this section and the release 1.2 paragraph at the top give. e25b872 pins the sign-off
-command's concurrency to the thread count (`-j $(THREADS)`) and changes nothing else:
+empty build folder, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on cores 0 to 7, from 11:38 to
+15:58), is the run whose figures this section and the release 1.2 paragraph at the top give. e25b872
+pins the sign-off command's concurrency to the thread count (`-j $(THREADS)`) and changes nothing
+else:
 
 - Release 1.1: R13's figures (`record` 20 of 20) and views (`rebuilt` 3 of 3); R13's databases
   were not on this machine to compare byte for byte, but a 4-thread rebuild beside R16 (E2) gave
@@ -148,23 +149,23 @@ command's concurrency to the thread count (`-j $(THREADS)`) and changes nothing 
   shift through all eight chains, four-state reset check, assertion cases).
 
 `rtl` on R16's own ECO files passed when run without the other checks, on four cores and on one
-(runs Q8 and Q9, 269 and 260 s, 44 of 24,957 compare points on random cycles), and on release
-1.1's (Q10). Over all runs it has passed each of the eleven times that it ran outside a whole sign-off
-(Q6 beside `mutants` only) and failed in six of thirteen whole sign-offs. On the very same files
-it has given both verdicts: R16's ECO level failed, and Q8 and Q9 passed on R16's build; on the
-previous machine R13 passed and R14 and R15 failed on databases equal byte for byte. So the
-sign-off command gives two verdicts on the same inputs. Its own folder shows the difference: in
-the fails it counts 22 to 27 fewer RTL registers, the recoded registers find no partner and the random runs are
-not made. In whole runs that reading comes after `gatesim` ends; neither pinning `-j 8` (R16) nor
-the order in which the checks end (Q7, a whole sign-off that passed) decides it. The cause is
-not found, and the sign-off command's code was not read; `runs/k2_port_stop_eco.rst` has the
-table of runs. A check that gives two verdicts on the same inputs is a
-fault of the sign-off command; it belongs in `signoff/pending` as a row whose reason starts with
-`tool:`, with the smallest own check standing in for it (here a comparison of the patched RTL
-with the ECO netlist that does not go through the command). Neither the row nor that check is
-written yet, so `signoff/pending` is empty, and release 1.2 stays not signed off until a whole
-run gives SIGNOFF PASS for both levels. Release 1.1 (9680ac9) stays signed off and buildable, and release 1.0 (3b1c87b)
-buildable.
+(runs Q8 and Q9, 269 and 260 s, 44 of 24,957 compare points on random cycles), and on release 1.1's
+(Q10). Over all runs it has passed each of the twelve times that it ran outside a whole sign-off (Q6
+beside `mutants` only) and failed in six of thirteen whole sign-offs. On the very same files it has
+given both verdicts: R16's ECO level failed, and Q8 and Q9 passed on R16's build; on the previous
+machine R13 passed and R14 and R15 failed on databases equal byte for byte. So the sign-off command
+gives two verdicts on the same inputs. Its own folder shows the difference: in the fails it counts
+22 to 27 fewer RTL registers, the recoded registers find no partner and the random runs are not
+made. In whole runs its second, optimised reading of the RTL comes after `gatesim` ends; neither
+pinning `-j 8` (R16) nor the order in which the checks end (Q7, a whole sign-off that passed)
+decides it. The cause is not found, and the sign-off command's code was not read;
+`runs/k2_port_stop_eco.rst` has the table of runs. A check that gives two verdicts on the same
+inputs is a fault of the sign-off command; it belongs in `signoff/pending` as a row whose reason
+starts with `tool:`, with the smallest own check standing in for it (here a comparison of the
+patched RTL with the ECO netlist that does not go through the command). Neither the row nor that
+check is written yet, so `signoff/pending` is empty, and release 1.2 stays not signed off until a
+whole run gives SIGNOFF PASS for both levels. Release 1.1 (9680ac9) stays signed off and buildable,
+and release 1.0 (3b1c87b) buildable.
 
 ### Release 1.1
 
