@@ -167,6 +167,29 @@ check is written yet, so `signoff/pending` is empty, and release 1.2 stays not s
 whole run gives SIGNOFF PASS for both levels. Release 1.1 (9680ac9) stays signed off and buildable,
 and release 1.0 (3b1c87b) buildable.
 
+### Known faults, not yet repaired
+
+These faults of release 1.1's RTL (and so of release 1.2) and of two project checks were found
+after release at the block's ports and in the scripts; none is mended yet, and the targets table
+does not show them. The first three were not rerun here:
+
+- Lowering a class's `WRR` weight below the picks it has already had in its turn gives the class
+  up to 16 more picks in a row (the turn count's compare is an equality, so it counts on and wraps);
+  the reference model passes the turn at once.
+- When the picks of all ports meet in one bank (for example each port fed from its own source at
+  one class), credits fall below the specification's 450 M/s and paced ports below their rate: a
+  bank completes two read-modify-writes in five cycles when each produces a result, since its
+  two-entry result queue stops the third read. The targets table's credit throughput (622.4 M/s) is the
+  bench workload's figure, not a bound over all traffic.
+- With one bank oversubscribed, some ports get almost no credits: their picks keep finding the
+  bank's queue full and ending early, while the port round robin moves past them.
+- The clock report leaves the macro clock pins out of the skew (over every `clk_core` sink, R13's
+  clock spans 116.9 ps against the 80 ps target) and does not fail on a macro lead outside 30 to
+  100 ps.
+- The bench's reset runs fail at some seeds (`reset_fab` at 6 and `reset_phase` at 4 of seeds 1 to
+  200, run V1, `runs/v1_bench_seeds.rst`); the sign-off command runs every bench run at seed 1,
+  which passes.
+
 ### Release 1.1
 
 Release 1.1 (commit 9680ac9) is signed off. In its release run R13 the sign-off command gave
