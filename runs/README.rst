@@ -213,6 +213,8 @@ Q7    E2's database        sign-off      whole sign-off without ``-j``: ``rtl`` 
 Q8    R16's databases      ``rtl``       runs Q8 to Q10 and Q12: ``--only rtl`` with 4 and 1 cores, on
                                          the ECO level that failed in R16 and on release 1.1: four
                                          passes (Q12 with a trial ``tool:`` row)
+Q11   R16's databases      ``rtl``       ``--only rtl,gatesim`` on the ECO level: ``rtl`` fails as in
+                                         R16, so the fail comes with ``gatesim`` in the same run
 V1    R16's bench build    bench         reset runs at seeds 1 to 200: ``reset_fab`` fails at 6 seeds,
                                          ``reset_phase`` at 4, ``reset_core`` and ``reset_both`` at none
 ====  ===================  ============  ==============================================================
@@ -234,5 +236,5 @@ Records
 * `Held trunk and the release 1.1 runs <r11_trunk_hold.rst>`_ (runs W13, W14, F9, F10, R11, R12,
   R13 and S13)
 * `Release 1.2: the PORT_STOP ECO <k2_port_stop_eco.rst>`_ (runs R14, K1 to K4, B1, S14, R15,
-  R16, E2, Q1 to Q10 and Q12)
+  R16, E2 and Q1 to Q12)
 * `Bench seeds of the reset runs <v1_bench_seeds.rst>`_ (run V1)

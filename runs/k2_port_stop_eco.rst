@@ -377,6 +377,7 @@ Q7     whole sign-off of E2's build, no ``-j``     8 to 11           pass     4,
 Q8     ``--only rtl`` on R16's ECO build           8 to 11, 4        pass     269
 Q9     ``--only rtl`` on R16's ECO build           12, 1             pass     260
 Q10    ``--only rtl`` on R16's release 1.1 build   13, 1             pass     283
+Q11    ``--only rtl,gatesim`` on R16's ECO build   4 to 7, 4         fail     2,329
 Q12    as Q8, trial ``tool:`` row (see below)      8 to 11, 4        pass     271
 =====  ==========================================  ================  =======  ========
 
@@ -415,6 +416,13 @@ sign-off command gives two verdicts on byte-identical inputs. The files that the
 read were last written before the level's sign-off began (the patched copy of the RTL at 14:36:33,
 the final netlist at 14:30:15). Where the register count is
 decided was not found, and the sign-off command's code was not read.
+
+Q11 reproduces the fail outside a whole run: ``--only rtl,gatesim`` on R16's ECO build (cores 4 to
+7, ``-j 4``, 39 minutes) failed ``rtl`` with R16's counts (2,249 of 8,137 registers, the same 19
+RTL registers without partner; its list of points equals R16's but for one more undecided point,
+``response_data[0]``), and its optimised reading of the RTL came about 36 minutes after the first, 16 s
+after ``gatesim``'s simulator was built. With ``gatesim`` beside it in one run of the command,
+``rtl`` fails; alone, or beside ``mutants`` (Q6), it passes.
 
 Q12 ran Q8 again with a trial row ``fosston_vcs_port_stop:rtl`` (reason starting with ``tool:``)
 added to ``signoff/pending`` in R16's scratch clone only: ``rtl`` passed, and the command printed

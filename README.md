@@ -35,8 +35,8 @@ nets routed again), and the ECO level's sign-off passed 30 checks (`frozen`, `eq
 `slack` with setup +3.4 ps and hold +2.6 ps, `lvs`, `drc`, `gatesim`, `bench`, `coverage`,
 `mutants`, `record` among them) and failed `rtl` alone, as in run K4; every project check passed
 on the ECO database. The same `rtl` check, run on R16's own ECO build without the other checks,
-passed (runs Q8 and Q9, 44 of 24,957 compare points on random cycles). So the sign-off command
-gives two verdicts on the same files, and the cause is not found (see Status). Release 1.1
+passed (runs Q8 and Q9, 44 of 24,957 compare points on random cycles), and failed again with only
+`gatesim` beside it (Q11). So the sign-off command gives two verdicts on the same files, and the cause is not found (see Status). Release 1.1
 (9680ac9) stays signed off by R13, and R16 passed it again from e25b872.
 
 ![Routed Fosston-VCS](runs/routed_r13.png)
@@ -150,22 +150,23 @@ else:
 
 `rtl` on R16's own ECO files passed when run without the other checks, on four cores and on one
 (runs Q8 and Q9, 269 and 260 s, 44 of 24,957 compare points on random cycles), and on release 1.1's
-(Q10). Over all runs it has passed each of the twelve times that it ran outside a whole sign-off (Q6
-beside `mutants` only) and failed in six of thirteen whole sign-offs. On the very same files it has
-given both verdicts: R16's ECO level failed, and Q8 and Q9 passed on R16's build; on the previous
-machine R13 passed and R14 and R15 failed on databases equal byte for byte. So the sign-off command
-gives two verdicts on the same inputs. Its own folder shows the difference: in the fails it counts
-22 to 27 fewer RTL registers, the recoded registers find no partner and the random runs are not
-made. In whole runs its second, optimised reading of the RTL comes after `gatesim` ends; neither
-pinning `-j 8` (R16) nor the order in which the checks end (Q7, a whole sign-off that passed)
-decides it. The cause is not found, and the sign-off command's code was not read;
-`runs/k2_port_stop_eco.rst` has the table of runs. A check that gives two verdicts on the same
-inputs is a fault of the sign-off command; it belongs in `signoff/pending` as a row whose reason
-starts with `tool:`, with the smallest own check standing in for it (here a comparison of the
-patched RTL with the ECO netlist that does not go through the command). Neither the row nor that
-check is written yet, so `signoff/pending` is empty, and release 1.2 stays not signed off until a
-whole run gives SIGNOFF PASS for both levels. Release 1.1 (9680ac9) stays signed off and buildable,
-and release 1.0 (3b1c87b) buildable.
+(Q10). Over all runs it has passed each of the twelve times that it ran without `gatesim` in the
+same run of the command (Q6 beside `mutants`) and failed in six of thirteen whole sign-offs; with
+`gatesim` alone beside it (Q11, `--only rtl,gatesim` on R16's ECO build) it failed as in R16. On the
+very same files it has given both verdicts: R16's ECO level failed, and Q8 and Q9 passed on R16's
+build; on the previous machine R13 passed and R14 and R15 failed on databases equal byte for byte.
+So the sign-off command gives two verdicts on the same inputs. Its own folder shows the difference:
+in the fails it counts 22 to 27 fewer RTL registers, the recoded registers find no partner and the
+random runs are not made. In whole runs its second, optimised reading of the RTL comes after
+`gatesim` ends; neither pinning `-j 8` (R16) nor the order in which the checks end (Q7, a whole
+sign-off that passed) decides it, and Q11 gives the fail in 39 minutes. The cause is not found, and
+the sign-off command's code was not read; `runs/k2_port_stop_eco.rst` has the table of runs. A check
+that gives two verdicts on the same inputs is a fault of the sign-off command; it belongs in
+`signoff/pending` as a row whose reason starts with `tool:`, with the smallest own check standing in
+for it (here a comparison of the patched RTL with the ECO netlist that does not go through the
+command). Neither the row nor that check is written yet, so `signoff/pending` is empty, and release
+1.2 stays not signed off until a whole run gives SIGNOFF PASS for both levels. Release 1.1 (9680ac9)
+stays signed off and buildable, and release 1.0 (3b1c87b) buildable.
 
 ### Known faults, not yet repaired
 
