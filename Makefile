@@ -128,7 +128,7 @@ clean-flow:
 
 # Function checks and unit tests
 .PHONY: ci ci-function unit
-ci: unit xcheck xcheck-bad ci-function ci-flow scan-shift scan-shift-bad ci-port-stop
+ci: unit xcheck xcheck-bad ci-function ci-flow scan-shift scan-shift-bad
 
 unit:
 	SEEDS=1 tests/unit/run.sh
@@ -190,72 +190,6 @@ xcheck-bad:
 	grep -m 1 "^FAIL .* crd_valid x" $(DFT_DIR)/tests/xcheck_lost_reset.log
 	@echo "xcheck rejects a register without reset as expected"
 
-# Release 1.2: PORT_STOP as a functional ECO on release 1.1's final database. Make applies the
-# patches in eco/port_stop to a copy of the RTL, model, testbench and scripts, synthesizes the
-# patched RTL for equivalence, and runs the ECO stage on a copy of the final database in a build
-# folder of its own. The level signs off as fosston_vcs_port_stop.
-PORT_STOP_DIR     := build/fosston_vcs_port_stop
-PORT_STOP_SRC     := $(PORT_STOP_DIR)/src
-PORT_STOP_STAMPS  := $(PORT_STOP_DIR)/stamps
-PORT_STOP_PATCHES := $(sort $(wildcard eco/port_stop/*.patch))
-PORT_STOP_COPIED  := rtl model tb tests scripts design.json
-PORT_STOP_RTL     := $(addprefix $(PORT_STOP_SRC)/,$(RTL_FILES))
-PORT_STOP_FINAL   := $(PORT_STOP_DIR)/7_final
-PORT_STOP_MAKE     = $(MAKE) -f flow/common.mk -f flow/final.mk BUILD_DIR=$(PORT_STOP_DIR) DFT_DIR=$(PORT_STOP_DIR)/dft
-PORT_STOP_ECO_INPUTS = $(SETUP) eco/port_stop/eco.tcl flow/trunk_cells.tcl flow/trunk_stacks.tcl constraints/func.sdc \
-                       constraints/shift.sdc $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/reports/scan_chains.txt \
-                       $(BUILD_DIR)/reports/scan_order.txt $(BUILD_DIR)/rule_set.tcl
-
-.PHONY: port-stop-src port-stop-synth eco-port-stop port-stop-final port-stop-checks signoff-port-stop \
-        port-stop-views-commit ci-port-stop
-
-$(PORT_STOP_STAMPS)/src.sha: FORCE
-	$(call stamp,$@,$(PORT_STOP_PATCHES) scripts/level_design.py $(shell find $(PORT_STOP_COPIED) -type f | sort),)
-$(PORT_STOP_DIR)/design.json: $(PORT_STOP_STAMPS)/src.sha
-	rm -rf $(PORT_STOP_SRC) && mkdir -p $(PORT_STOP_SRC)
-	cp -r $(PORT_STOP_COPIED) $(PORT_STOP_SRC)/
-	for patch in $(PORT_STOP_PATCHES); do \
-	    patch -d $(PORT_STOP_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	python3 scripts/level_design.py $(PORT_STOP_SRC) $@
-port-stop-src: $(PORT_STOP_DIR)/design.json
-
-port-stop-synth: port-stop-src
-	$(MAKE) synth BUILD_DIR=$(PORT_STOP_DIR)/synth RTL_FILES="$(PORT_STOP_RTL)"
-
-$(PORT_STOP_STAMPS)/eco.sha: $(BUILD_DIR)/7_final.odb FORCE
-	$(call stamp,$@,$(PORT_STOP_ECO_INPUTS),$(shell openroad -version) trunk=$(TRUNK_SCHEME))
-$(PORT_STOP_FINAL).odb: $(PORT_STOP_STAMPS)/eco.sha
-	mkdir -p $(PORT_STOP_DIR)/logs
-	ECO_START_DIR=$(BUILD_DIR) BUILD_DIR=$(PORT_STOP_DIR) $(OPENROAD) eco/port_stop/eco.tcl \
-	    > $(PORT_STOP_DIR)/logs/eco.log 2>&1 || { tail -20 $(PORT_STOP_DIR)/logs/eco.log; exit 1; }
-eco-port-stop: $(PORT_STOP_FINAL).odb
-
-# GDS and views of the ECO level, by the same rules as release 1.1's
-port-stop-final: $(PORT_STOP_FINAL).odb
-	$(PORT_STOP_MAKE) gds views
-
-# The project's checks on the ECO level; each runs even when one fails
-port-stop-checks: port-stop-final port-stop-src
-	status=0; \
-	$(PORT_STOP_MAKE) views-readback || status=1; \
-	$(PORT_STOP_MAKE) layout-checks || status=1; \
-	$(PORT_STOP_MAKE) scan-shift SCAN_ODB=$(PORT_STOP_FINAL).odb || status=1; \
-	$(PORT_STOP_SRC)/scripts/xcheck.sh $(abspath $(PORT_STOP_DIR))/dft/xcheck || status=1; \
-	$(MAKE) assertions-bad CASES_ROOT=$(PORT_STOP_SRC) ASSERTION_DIR=$(abspath $(PORT_STOP_DIR))/assertions || status=1; \
-	exit $$status
-
-# Release 1.2's committed views, as for release 1.1
-port-stop-views-commit: port-stop-final
-	mkdir -p views/port_stop
-	cp $(PORT_STOP_DIR)/views/$(DESIGN).lef $(PORT_STOP_DIR)/views/$(DESIGN)_ss.lib $(PORT_STOP_DIR)/views/$(DESIGN)_ff.lib views/port_stop/
-
-signoff-port-stop: port-stop-final port-stop-synth
-	signoff run signoff/fosston_vcs_port_stop.toml -j $(THREADS) --out build/signoff/port_stop $(SIGNOFF_FLAGS)
-
-ci-port-stop: port-stop-src
-	signoff run signoff/fosston_vcs_port_stop.toml --only lock,design,bench --out build/signoff/ci-port-stop
-
 # The whole sign-off: the block from a clean build to GDS, the sign-off command and the
 # project's own checks; it runs for hours, outside CI, and each part runs even when one fails.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which the record check
@@ -274,6 +208,4 @@ signoff: $(BUILD_DIR)/7_final.gds
 	$(MAKE) scan-shift SCAN_ODB=$(FINAL).odb || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) assertions-bad || status=1; \
-	$(MAKE) signoff-port-stop || status=1; \
-	$(MAKE) port-stop-checks || status=1; \
 	exit $$status

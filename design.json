@@ -38,7 +38,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=config", "+test=schedule", "+test=turns", "+test=paced",
-                 "+test=hazard", "+test=reset_core", "+test=reset_fab", "+test=reset_both", "+test=reset_phase"]
+                 "+test=hazard", "+test=reset_core", "+test=reset_fab", "+test=reset_both", "+test=reset_phase",
+                 "+test=port_stop", "+test=workload +port_stop=0c31"]
   },
   "spec": "doc/specification.rst",
   "model": "model/fvs_model.sv",

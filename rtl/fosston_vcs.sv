@@ -146,6 +146,7 @@ module fosston_vcs #(
   logic         config_busy;
   logic         config_idle;
   logic         control_enable;
+  logic [15:0]  port_stop;
   logic [15:0]  pace_paced;
   logic [255:0] pace_rate;
   logic [383:0] wrr_weight;
@@ -200,6 +201,7 @@ module fosston_vcs #(
     .entry_data       (entry_data),
     .busy             (config_busy),
     .control_enable   (control_enable),
+    .port_stop        (port_stop),
     .pace_paced       (pace_paced),
     .pace_rate        (pace_rate),
     .wrr_weight       (wrr_weight),
@@ -264,6 +266,7 @@ module fosston_vcs #(
     .slot_ready       (pick_slot_ready),
     .row_active       (row_active),
     .port_ready       (port_ready),
+    .port_stop        (port_stop),
     .wrr_weight       (wrr_weight),
     .early_done_valid (early_done_valid),
     .early_done_port  (early_done_port),

@@ -1,8 +1,8 @@
 // Port and class scheduler, the first pick stage.
-// Ports with an active class, no pick in flight and pacer credit are served round robin, and
-// at most one pick starts a cycle. In the chosen port class 7 goes first, then class 6, and
-// classes 5 to 0 share by weighted round robin, counted in picks that reach a VOQ. Every port's
-// class choice is worked out in parallel so that the port grant only steers the last mux.
+// Ports with an active class, no pick in flight, pacer credit and no stop bit are served round
+// robin, and at most one pick starts a cycle. In the chosen port class 7 goes first, then class
+// 6, and classes 5 to 0 share by weighted round robin, counted in picks that reach a VOQ. Every
+// port's class choice is worked out in parallel so that the port grant only steers the last mux.
 module fvs_class_sched (
   input  logic         clk,
   input  logic         reset,
@@ -10,6 +10,7 @@ module fvs_class_sched (
   input  logic         slot_ready,
   input  logic [127:0] row_active,
   input  logic [15:0]  port_ready,
+  input  logic [15:0]  port_stop,
   input  logic [383:0] wrr_weight,
 
   input  logic         early_done_valid,
@@ -58,7 +59,7 @@ module fvs_class_sched (
 
   // Port round robin
   for (genvar port = 0; port < 16; port++) begin : gen_port
-    assign eligible[port] = (row_active[8 * port +: 8] != 8'd0) & !in_flight_q[port] & port_ready[port];
+    assign eligible[port] = (row_active[8 * port +: 8] != 8'd0) & !in_flight_q[port] & port_ready[port] & !port_stop[port];
   end
 
   assign ahead = 16'hffff << pointer_q;

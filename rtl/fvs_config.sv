@@ -18,6 +18,7 @@ module fvs_config (
   output logic         busy,
 
   output logic         control_enable,
+  output logic [15:0]  port_stop,
   output logic [15:0]  pace_paced,
   output logic [255:0] pace_rate,
   output logic [383:0] wrr_weight,
@@ -88,6 +89,7 @@ module fvs_config (
   logic        execute;
 
   logic        control_q;
+  logic [15:0] port_stop_q;
   logic [15:0][16:0] pace;
   logic [15:0][23:0] wrr;
   logic        register_write;
@@ -237,6 +239,14 @@ module fvs_config (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_stop_q <= 16'd0;
+    end else if (register_write & (command.address == 16'h0002)) begin
+      port_stop_q <= command.data[15:0];
+    end
+  end
+
   for (genvar port = 0; port < 16; port++) begin : gen_port_register
     logic        pace_clk;
     logic        wrr_clk;
@@ -281,6 +291,7 @@ module fvs_config (
   end
 
   assign control_enable = control_q;
+  assign port_stop = port_stop_q;
 
   // Packet counters. The core never saw the start of a packet that arrives with no packet open
   // (it was cut by a core reset), so only a framing verdict counts then: it is the one-word packet.
@@ -361,6 +372,8 @@ module fvs_config (
           read_data = 32'h4656_5301;
         end else if (command.address[3:0] == 4'h1) begin
           read_data = {31'd0, control_q};
+        end else if (command.address[3:0] == 4'h2) begin
+          read_data = {16'd0, port_stop_q};
         end
       end
       12'h001: read_data = {15'd0, pace[command.address[3:0]]};

@@ -3,8 +3,20 @@
 set -u
 cd "$(dirname "$0")/.."
 root=$PWD
-out=$root/build/tb/depth_sweep
 depths=${DEPTHS:-2 4 8}
+
+# PORT_STOP=MASK stops the ports of the hex mask under load, and the run's figures then carry
+# the prefix stopped_
+port_stop=${PORT_STOP:-}
+out=$root/build/tb/depth_sweep
+run_args=()
+prefix=
+if [ -n "$port_stop" ]; then
+  [[ $port_stop =~ ^[0-9a-fA-F]{1,4}$ ]] || { echo "SWEEP FAIL: PORT_STOP must be a hex mask of 16 ports"; exit 1; }
+  out=${out}_stop_$port_stop
+  run_args=(+port_stop=$port_stop)
+  prefix=stopped_
+fi
 
 for tool in verilator python3 sed; do
   command -v $tool > /dev/null || { echo "SWEEP FAIL: $tool not found"; exit 1; }
@@ -63,16 +75,16 @@ for depth in $depths; do
   fi
 
   log=$copy/workload.log
-  timeout 300 "$copy/obj/fvs_tb" +test=workload +period_ns=1.111 > "$log" 2>&1
-  status_mps=$(awk '/^FIGURE status_mps/ {print $3}' "$log")
-  credit_mps=$(awk '/^FIGURE credit_mps/ {print $3}' "$log")
-  utilization=$(awk '/^FIGURE bank_utilization_pct/ {print $3}' "$log")
+  timeout 300 "$copy/obj/fvs_tb" +test=workload "${run_args[@]}" +period_ns=1.111 > "$log" 2>&1
+  status_mps=$(awk "/^FIGURE ${prefix}status_mps/ {print \$3}" "$log")
+  credit_mps=$(awk "/^FIGURE ${prefix}credit_mps/ {print \$3}" "$log")
+  utilization=$(awk "/^FIGURE ${prefix}bank_utilization_pct/ {print \$3}" "$log")
   if ! grep -q "^BENCH PASS" "$log" || grep -q "BENCH FAIL" "$log" || [ -z "$status_mps" ] \
      || [ -z "$credit_mps" ]; then
     echo "SWEEP FAIL: depth $depth workload failed, see $log"
     status=1
     continue
   fi
-  echo "depth $depth: status_mps $status_mps credit_mps $credit_mps bank_utilization_pct $utilization"
+  echo "depth $depth${port_stop:+ ports $port_stop stopped}: status_mps $status_mps credit_mps $credit_mps bank_utilization_pct $utilization"
 done
 exit $status

@@ -186,7 +186,18 @@ module fvs_tb;
   bit canary[VOQS];
   bit status_named[VOQS];
   int active_count = 0;
+  int port_active[PORTS];
   bit tracked_change = 0;
+
+  // PORT_STOP watch: armed at the response of a PORT_STOP read that shows the port stopped, and
+  // held while the port stays stopped
+  bit stop_watch[PORTS];
+  int stop_allowance[PORTS];
+  longint stop_late_credits = 0;
+
+  // credit arrival times of the ports chosen by a test
+  bit credit_capture[PORTS];
+  real credit_times[PORTS][$];
 
   // service watch: credits of each source of the class when the watch last started
   bit service_check_on = 0;
@@ -261,6 +272,7 @@ module fvs_tb;
       service_armed[v] = 0;
     end
     active_count = 0;
+    foreach (port_active[p]) port_active[p] = 0;
   endfunction
 
   function automatic void wipe_core_state();
@@ -275,6 +287,7 @@ module fvs_tb;
     foreach (pending_reads[i]) read_lost[pending_reads[i].id] = 1;
     pending_reads.delete();
     foreach (trackers[p]) trackers[p] = null;
+    foreach (stop_watch[p]) stop_watch[p] = 0;
     recent_status.delete();
     recent_packets.delete();
     messages_since_core_reset = 0;
@@ -287,8 +300,14 @@ module fvs_tb;
     tracker = trackers[voq_port(voq)];
     if (tracker != null && status != voq_status[voq] && !tracked_change)
       fail($sformatf("bench: status of VOQ %04h changed while its port is tracked", voq));
-    if (voq_status[voq] != STATUS_EMPTY) active_count--;
-    if (status != STATUS_EMPTY) active_count++;
+    if (voq_status[voq] != STATUS_EMPTY) begin
+      active_count--;
+      port_active[voq_port(voq)]--;
+    end
+    if (status != STATUS_EMPTY) begin
+      active_count++;
+      port_active[voq_port(voq)]++;
+    end
     if (status != STATUS_EMPTY) voq_ever_active[voq] = 1;
     status_named[voq] = 1;
     canary[voq] = 0;
@@ -322,6 +341,7 @@ module fvs_tb;
       data = result.words[i][31:0];
       if (opcode == OP_WRITE) begin
         regs.write(address, data);
+        foreach (stop_watch[p]) if (!regs.port_stop[p]) stop_watch[p] = 0;
         if (address >= REG_FLOW && address < REG_FLOW + VOQS) flow_weight[address - REG_FLOW] = data[3:0];
       end else if (opcode == OP_READ) begin
         read = new();
@@ -416,6 +436,15 @@ module fvs_tb;
     credits_since_core_reset++;
     voq_credits[voq]++;
     port_credits[voq_port(voq)]++;
+    if (credit_capture[voq_port(voq)]) credit_times[voq_port(voq)].push_back($realtime);
+    if (stop_watch[voq_port(voq)]) begin
+      stop_late_credits++;
+      if (stop_allowance[voq_port(voq)] == 0)
+        fail($sformatf("credit for VOQ %04h, more than %0d after the response that showed port %0d stopped",
+                       voq, STOP_CREDITS_AFTER_READ, voq_port(voq)));
+      else
+        stop_allowance[voq_port(voq)]--;
+    end
     if (service_check_on) service_credit(voq);
     if (trace_port == voq_port(voq))
       $display("trace %0.1f ns credit %04h class %0d source %0d", $realtime, voq, voq_class(voq), voq_source(voq));
@@ -464,6 +493,12 @@ module fvs_tb;
                      value, read.expect_value, read.mask));
     read_value[read.id] = value;
     read_done[read.id] = 1;
+    if (address == REG_PORT_STOP)
+      for (int p = 0; p < PORTS; p++)
+        if (value[p] && regs.port_stop[p] && !stop_watch[p]) begin
+          stop_watch[p] = 1;
+          stop_allowance[p] = STOP_CREDITS_AFTER_READ;
+        end
   endfunction
 
   function automatic void on_message(logic [63:0] message);
@@ -526,6 +561,16 @@ module fvs_tb;
 
   // ------------------------------------------------------------------
   // Link monitor: transfers, handshake, reset windows, liveness
+
+  // Active VOQs of ports that the round robin may take. A pick in flight and an empty bucket
+  // only delay a port, and the stall bound covers both.
+  function automatic int running_active();
+    int count;
+    count = 0;
+    for (int p = 0; p < PORTS; p++)
+      if (port_eligible(port_active[p] > 0, 1'b0, regs.port_stop[p], 1'b0, 0)) count += port_active[p];
+    return count;
+  endfunction
 
   bit held_pending = 0;
   logic [63:0] held_data = 0;
@@ -663,11 +708,12 @@ module fvs_tb;
       stat_data <= offered.idle ? '0 : offered.data;
     end
 
-    // liveness: credits must keep flowing while VOQs are active and the scheduler is enabled
-    if (checks_on && active_count > 0 && regs.control[0] && fab_cycle - last_reset_cycle > 1000
+    // liveness: credits must keep flowing while VOQs of running ports are active and the
+    // scheduler is enabled
+    if (checks_on && running_active() > 0 && regs.control[0] && fab_cycle - last_reset_cycle > 1000
         && quiet_ready_cycles > STALL_READY_CYCLES && !stall_reported) begin
-      fail($sformatf("no credit for %0d crd_ready cycles with %0d VOQs active", quiet_ready_cycles,
-                     active_count));
+      fail($sformatf("no credit for %0d crd_ready cycles with %0d VOQs of running ports active",
+                     quiet_ready_cycles, running_active()));
       stall_reported = 1;
     end
   end
@@ -830,6 +876,16 @@ module fvs_tb;
     config_write(REG_CONTROL, {31'h0, enable});
   endtask
 
+  // A PORT_STOP write followed by its read, so that the watch of each stopped port is armed
+  task automatic set_port_stop(logic [15:0] stopped);
+    int tag;
+    tag = queue_packet('{command_word(OP_WRITE, REG_PORT_STOP, {16'h0, stopped}),
+                         command_word(OP_READ, REG_PORT_STOP, 0)});
+    wait_reads(tag);
+    if (!read_done[tag_first_read[tag]] || read_value[tag_first_read[tag]][15:0] !== stopped)
+      fail($sformatf("PORT_STOP write of %04h read back as %08h", stopped, read_value[tag_first_read[tag]]));
+  endtask
+
   // ------------------------------------------------------------------
   // Resets
 
@@ -884,7 +940,10 @@ module fvs_tb;
       canary[v] = 0;
       status_named[v] = 0;
     end
-    foreach (port_credits[p]) port_credits[p] = 0;
+    foreach (port_credits[p]) begin
+      port_credits[p] = 0;
+      credit_capture[p] = 0;
+    end
     wipe_core_state();
     fab_cycles(20);
     checks_on = 1;
@@ -1019,7 +1078,7 @@ module fvs_tb;
     set_control(1);
   endtask
 
-  // waits until every tracked port has seen count more credits
+  // waits until every tracked port that is not stopped has seen count more credits
   task automatic run_tracked(int count, real limit_ns);
     longint target[PORTS];
     real start;
@@ -1029,11 +1088,11 @@ module fvs_tb;
     forever begin
       done = 1;
       foreach (trackers[p])
-        if (trackers[p] != null && trackers[p].matched < target[p]) done = 0;
+        if (trackers[p] != null && !regs.port_stop[p] && trackers[p].matched < target[p]) done = 0;
       if (done) return;
       if ($realtime - start > limit_ns) begin
         foreach (trackers[p])
-          if (trackers[p] != null && trackers[p].matched < target[p])
+          if (trackers[p] != null && !regs.port_stop[p] && trackers[p].matched < target[p])
             fail($sformatf("port %0d: %0d of %0d tracked credits in %0.0f ns", p,
                            trackers[p].matched - (target[p] - count), count, limit_ns));
         return;
@@ -1053,9 +1112,9 @@ module fvs_tb;
     fab_cycles(STALE_READY_CYCLES);
   endtask
 
-  // Changes the set-up of paused ports and restarts the scheduler. The trackers keep their
-  // pointers, WRR turns and deficits across the change.
-  task automatic resume_tracked(voq_setting settings[$]);
+  // Changes the set-up of ports with no pick in flight. The trackers keep their pointers, WRR
+  // turns and deficits across the change.
+  task automatic restate_tracked(voq_setting settings[$]);
     int addresses[$];
     logic [31:0] values[$];
     port_tracker tracker;
@@ -1078,6 +1137,11 @@ module fvs_tb;
     fab_cycles(20);
     tracked_change = 0;
     expect_counter(REG_STATUS_CNT, status_hi, status_hi, "STATUS_CNT before a tracked change");
+  endtask
+
+  // Changes the set-up of paused ports and restarts the scheduler
+  task automatic resume_tracked(voq_setting settings[$]);
+    restate_tracked(settings);
     set_control(1);
   endtask
 
@@ -1189,6 +1253,7 @@ module fvs_tb;
       "reset_fab": test_reset_fab();
       "reset_both": test_reset_both();
       "reset_phase": test_reset_phase();
+      "port_stop": test_port_stop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
