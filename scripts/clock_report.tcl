@@ -5,6 +5,8 @@ source flow/setup.tcl
 # The specification's limits, in ps
 set skew_limit 80.0
 set insertion_limit 350.0
+set lead_low 30.0
+set lead_high 100.0
 
 proc fail {message} {
     puts "FAIL clock_report: $message"
@@ -82,39 +84,67 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Clock gate pins, which the register lists also miss
+set gate_pins [dict create]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set port [clock_port_above $iterm]
+    if {$port ni {clk_core clk_fab}} { fail "[$inst getName]/CLK has no clock port above it" }
+    dict lappend gate_pins $port [get_pins [$inst getName]/CLK]
+}
+
+# Earliest and latest arrival over a pin list, with the pins that set them
+proc arrival_span {pins property} {
+    set arrivals {}
+    foreach pin $pins {
+        set arrival [get_property $pin $property]
+        if {![string is double -strict $arrival] || $arrival > 1e6} { fail "no arrival at [get_full_name $pin]" }
+        lappend arrivals [list $arrival [get_full_name $pin]]
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    return [concat [lindex $arrivals 0] [lindex $arrivals end]]
+}
+
 set lines {}
 lappend lines "# Clock report of [file tail $odb] ($source), arrivals with the sign-off derates, ps"
-lappend lines [format "%-9s %-6s %9s %9s %9s %9s %s" clock corner registers earliest latest skew verdict]
-set failed 0
+lappend lines [format "%-9s %-6s %9s %9s %9s %9s %s" clock corner sinks earliest latest skew verdict]
+set failures {}
 foreach clock {clk_core clk_fab} {
     set registers {}
     foreach pin [all_registers -clock $clock -clock_pins] {
         if {![string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend registers $pin }
     }
     set macros [expr {[dict exists $macro_pins $clock] ? [dict get $macro_pins $clock] : {}}]
+    set gates [expr {[dict exists $gate_pins $clock] ? [dict get $gate_pins $clock] : {}}]
     if {[llength $registers] == 0} { fail "no registers on $clock" }
+    set sinks [concat $registers $gates $macros]
+    lappend lines [format "%-9s sinks  %d registers, %d clock gates, %d macro clock pins" $clock \
+        [llength $registers] [llength $gates] [llength $macros]]
     foreach corner {slow fast} property {arrival_max_rise arrival_min_rise} {
-        set arrivals {}
-        foreach pin $registers {
-            set arrival [get_property $pin $property]
-            if {![string is double -strict $arrival] || $arrival > 1e6} { fail "no arrival at [get_full_name $pin]" }
-            lappend arrivals $arrival
-        }
-        set arrivals [lsort -real $arrivals]
-        set earliest [lindex $arrivals 0]
-        set latest [lindex $arrivals end]
+        lassign [arrival_span $sinks $property] earliest earliest_pin latest latest_pin
         set skew [expr {$latest - $earliest}]
         set verdict [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}]
-        if {$verdict eq "FAIL"} { set failed 1 }
-        lappend lines [format "%-9s %-6s %9d %9.1f %9.1f %9.1f %s skew, limit %.0f" $clock $corner \
-            [llength $registers] $earliest $latest $skew $verdict $skew_limit]
+        if {$verdict eq "FAIL"} {
+            lappend failures [format "%s skew %.1f ps at %s, limit %.0f" $clock $skew $corner $skew_limit]
+        }
+        lappend lines [format "%-9s %-6s %9d %9.1f %9.1f %9.1f %s skew over all sinks, limit %.0f" $clock $corner \
+            [llength $sinks] $earliest $latest $skew $verdict $skew_limit]
+        lappend lines [format "%-9s %-6s %9s earliest %s, latest %s" $clock $corner "" $earliest_pin $latest_pin]
+        lassign [arrival_span $registers $property] register_earliest - register_latest
+        lappend lines [format "%-9s %-6s %9d %9.1f %9.1f %9.1f registers only, for information" $clock $corner \
+            [llength $registers] $register_earliest $register_latest [expr {$register_latest - $register_earliest}]]
         if {$clock eq "clk_core" && $corner eq "slow"} {
             set verdict [expr {$latest <= $insertion_limit ? "PASS" : "FAIL"}]
-            if {$verdict eq "FAIL"} { set failed 1 }
+            if {$verdict eq "FAIL"} {
+                lappend failures [format "%s insertion delay %.1f ps at %s, limit %.0f" $clock $latest $corner $insertion_limit]
+            }
             lappend lines [format "%-9s %-6s %9s %9s %9.1f %9s %s insertion delay, limit %.0f" $clock $corner \
                 "" "" $latest "" $verdict $insertion_limit]
         }
     }
+
     # Macro taps: each clock pin against the mean arrival at the registers that drive the
     # macro's inputs, at SS
     set clock_registers [dict create]
@@ -129,8 +159,14 @@ foreach clock {clk_core clk_fab} {
         set arrival [get_property $pin arrival_max_rise]
         if {[llength $launch] == 0} { fail "no $clock registers drive [get_full_name $cell]" }
         set mean [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}]
-        lappend lines [format "%-9s macro  %s at %.1f (slow), %.1f (fast), lead %.1f on %d launch registers" $clock \
-            [get_full_name $pin] $arrival [get_property $pin arrival_min_rise] [expr {$mean - $arrival}] [llength $launch]]
+        set lead [expr {$mean - $arrival}]
+        set verdict [expr {$lead >= $lead_low && $lead <= $lead_high ? "PASS" : "FAIL"}]
+        if {$verdict eq "FAIL"} {
+            lappend failures [format "%s lead %.1f ps of %s, limits %.0f to %.0f" $clock $lead \
+                [get_full_name $pin] $lead_low $lead_high]
+        }
+        lappend lines [format "%-9s macro  %s at %.1f (slow), %.1f (fast), lead %.1f on %d launch registers %s" $clock \
+            [get_full_name $pin] $arrival [get_property $pin arrival_min_rise] $lead [llength $launch] $verdict]
     }
 }
 
@@ -141,8 +177,6 @@ if {[info exists ::env(CLOCK_REPORT)]} {
     puts $handle $text
     close $handle
 }
-if {$failed} {
-    puts "FAIL clock_report: a limit is missed"
-    exit 1
-}
+foreach failure $failures { puts "FAIL clock_report: $failure" }
+if {[llength $failures]} { exit 1 }
 puts "PASS clock_report"

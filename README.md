@@ -170,9 +170,9 @@ stays signed off and buildable, and release 1.0 (3b1c87b) buildable.
 
 ### Known faults, not yet repaired
 
-These faults of release 1.1's RTL (and so of release 1.2) and of two project checks were found
-after release at the block's ports and in the scripts; none is mended yet, and the targets table
-does not show them. The first three were not rerun here:
+These faults of release 1.1's RTL (and so of release 1.2), of its clock tree and of a project
+check were found after release at the block's ports and in the scripts; none is mended yet, and
+the targets table does not show them. The first three were not rerun here:
 
 - Lowering a class's `WRR` weight below the picks it has already had in its turn gives the class
   up to 16 more picks in a row (the turn count's compare is an equality, so it counts on and wraps);
@@ -184,9 +184,11 @@ does not show them. The first three were not rerun here:
   bench workload's figure, not a bound over all traffic.
 - With one bank oversubscribed, some ports get almost no credits: their picks keep finding the
   bank's queue full and ending early, while the port round robin moves past them.
-- The clock report leaves the macro clock pins out of the skew (over every `clk_core` sink, R13's
-  clock spans 116.9 ps against the 80 ps target) and does not fail on a macro lead outside 30 to
-  100 ps.
+- The core clock misses the 80 ps skew once every sink is counted. The clock report now judges
+  the skew over the registers, clock gates and macro clock pins, and fails on a macro lead outside
+  30 to 100 ps. On R16's final database it gives 130.5 ps at SS, from bank 4's macro data
+  clock gate (176.1 ps) to a bank 5 register (306.5 ps), while the registers alone span 60.9 ps.
+  Every lead passes (43.6 to 71.3 ps).
 - The bench's reset runs fail at some seeds (`reset_fab` at 6 and `reset_phase` at 4 of seeds 1 to
   200, run V1, `runs/v1_bench_seeds.rst`); the sign-off command runs every bench run at seed 1,
   which passes.
@@ -270,10 +272,10 @@ difference (158 pins, 1,360 reserved tracks) and the SS model with its 368 port 
 pins' timing and the trunk's wire (`clk_core` input capacitance 2.56 fF against 2.47 fF at SS).
 
 Where `signoff` cannot judge a target, the project's own scripts stand in: the clock report
-(skew, insertion delay and each macro clock pin's lead), the cell report (SLVT share, utilization
-of the L), the rule report (reserved tracks, trunk layers with pin access, padding), the floorplan
-check (including the frozen outline), the scan shift simulation through all eight chains and the
-four-state reset check. Each is seen to fail on a bad input.
+(skew over every clock sink, insertion delay and each macro clock pin's lead), the cell report
+(SLVT share, utilization of the L), the rule report (reserved tracks, trunk layers with pin
+access, padding), the floorplan check (including the frozen outline), the scan shift simulation
+through all eight chains and the four-state reset check. Each is seen to fail on a bad input.
 
 ## Documents
 
