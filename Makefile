@@ -104,11 +104,16 @@ check-floorplan-bad: $(BUILD_DIR)/4_place.odb
 	@echo "check_floorplan rejects a rotated bank as expected"
 
 # Each layout check must fail where it cannot judge: the placed database has no clock tree
-# and no routed wires, and the missing file cannot be read
-layout-checks-bad: $(BUILD_DIR)/4_place.odb
+# and no routed wires, and the missing file cannot be read. The clock report must also reject
+# a clock tree database whose bank 0 macro clock is tapped from the port, on its lead.
+layout-checks-bad: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/5_clock.odb
 	mkdir -p $(BUILD_DIR)/tests
 	if CLOCK_ODB=$(BUILD_DIR)/4_place.odb $(OPENROAD) scripts/clock_report.tcl > $(BUILD_DIR)/tests/clock_report_bad.log 2>&1; then \
 	    echo "clock_report passed a database without a clock tree"; exit 1; fi
+	CASE_ODB=$(BUILD_DIR)/tests/early_macro_tap.odb $(OPENROAD) tests/cases/early_macro_tap.tcl > $(BUILD_DIR)/tests/early_macro_tap.log 2>&1
+	if CLOCK_ODB=$(BUILD_DIR)/tests/early_macro_tap.odb $(OPENROAD) scripts/clock_report.tcl > $(BUILD_DIR)/tests/clock_report_tap.log 2>&1; then \
+	    echo "clock_report passed a macro clock tapped at the port"; exit 1; fi
+	grep "^FAIL clock_report: clk_core lead .* of gen_bank\[0\]\.u_bank\.u_ram\.u_macro/clk, limits 30 to 100$$" $(BUILD_DIR)/tests/clock_report_tap.log
 	if RULE_ODB=$(BUILD_DIR)/4_place.odb RULE_SET=$(BUILD_DIR)/rule_set.tcl RULE_REPORT=$(BUILD_DIR)/tests/rule_report_bad.txt \
 	    openroad -python -exit scripts/rule_report.py > $(BUILD_DIR)/tests/rule_report_bad.log 2>&1; then \
 	    echo "rule_report passed a database without wires"; exit 1; fi
