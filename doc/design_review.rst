@@ -70,7 +70,7 @@ Serious findings
      - A status request delays one pick's bank read by a cycle, so two picks on different banks
        finish in the same cycle. The slot reservation holds a slot but not a write cycle.
      - medium
-     - A two-entry result queue per bank, no new result-producing read while it could overflow,
+     - A three-entry result queue per bank, no new result-producing read while it could overflow,
        and a round-robin merge into the credit FIFO.
      - RTL assertions on the reservation count and the credit FIFO, and the testbench run
        ``hazard`` with back-pressure (no credit lost or duplicated). ``make assertions-bad`` runs
@@ -127,8 +127,8 @@ Second review
      - Covered by
    * - R2-1
      - Bank B's result queue is empty while two status writes hold its macro. Picks arrive for B,
-       B, A, C, B. B reads three picks in cycles 0 to 2 while the merge serves A and C, and the
-       third result meets a full queue. The credit is lost and its port stops for good.
+       B, A, C, B. B reads picks in consecutive cycles while the merge serves A and C, and a
+       result meets a full queue. The credit is lost and its port stops for good.
      - high
      - A result-producing read issues only when the queued results plus those in flight leave a
        free entry. Configuration reads follow the same rule.

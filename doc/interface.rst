@@ -212,6 +212,11 @@ port to 24.42 M credits/s, just above 400 Gb/s at 2 KB credits. The scheduler st
 pick in each core cycle, taking eligible ports round robin. It starts none while ``CONTROL[0]``
 is 0.
 
+A pick whose VOQ's flow-state bank has no room in its queue waits for the bank and stays in
+flight. A bank takes its waiting picks round robin over the ports, ahead of any new pick for it,
+so a waiting pick enters its bank before at most 15 picks of other ports do. Every port with work
+therefore keeps an equal share of a bank that several ports load beyond its rate.
+
 **Port stop.** Setting a port's ``PORT_STOP`` bit stops that port's credits, for example while
 its egress link is down, and clearing it resumes them with the port's pacing as it was. Commands
 execute in order, one at a time, and a ``PORT_STOP`` write is in force from the core cycle after
@@ -226,8 +231,7 @@ credits in a row when it resumes, after which it runs at its rate again.
 Otherwise classes 5 to 0 share by weighted round robin: a class gets ``WRR weight + 1`` picks in a
 row, then the turn moves to the class below (5 after 0), and each pick serves the first class at
 or below the turn that is active at that pick, so an inactive class loses its turn. Picks that reach the VOQ's bank are counted here, whether or not
-they earn a credit. A pick that ends early, because its row turned out empty or its bank queue had
-no room, is not counted.
+they earn a credit. A pick that ends early because its row turned out empty is not counted.
 
 **Sources.** Each port and class keeps a round-robin pointer over its 64 sources. A pick takes
 the first active source at or after the pointer. The VOQ's state is then updated with its
@@ -267,6 +271,10 @@ of a class while a pick of that class is in flight     finds it empty. A status 
 A ``FLOW`` weight write and a pick in flight on        Both take effect. The pick uses the old
 one VOQ                                                or the new weight; the order is free.
 A ``PACE`` or ``WRR`` write while picks run            Takes effect from the next pick.
+A ``WRR`` write that sets the weight of the class in   The class's next pick ends its turn, and
+turn below the picks it has had in that turn           the pick after it goes to the class
+                                                       below. This holds also when the write
+                                                       executes while ``CONTROL[0]`` is 0.
 Credits and read responses                             Share the credit FIFO. Responses of one
                                                        packet leave in command order. Their
                                                        order against credits is free.

@@ -86,7 +86,7 @@ Stage  Work                                                              Unit
 2      bitmap row address into the macro                                 flow scheduler
 3      bitmap row data registered                                        flow scheduler
 4      rotate by the row's pointer and find-first-set                    flow scheduler
-5      bank mapping, crossbar into the bank queue                        crossbar
+5      bank mapping, crossbar into the bank queue or its wait place      crossbar
 6      bank read address (issue)                                         bank
 7      bank data registered                                              bank
 8      flow-state loop                                                   bank
@@ -98,9 +98,14 @@ never have two updates racing in the scheduler, and the per-port credit order is
 rules of the interface specification alone. The scheduler can start a pick in every core cycle,
 so 16 ports with 9 cycles each keep up to 16 picks in flight.
 
-A pick ends early, at stage 5, when its bitmap row reads empty or when its bank queue has no
-room. It then leaves no trace: the pointer is unchanged, the slot is released, the port's WRR turn and
-count are restored from a copy taken at the pick, and the port is free again. Status requests are never turned away. The update pipeline waits for room instead.
+A pick ends early, at stage 5, when its bitmap row reads empty. It then leaves no trace: the
+pointer is unchanged, the slot is released, the port's WRR turn and count are restored from a copy
+taken at the pick, and the port is free again. A pick whose bank queue has no room waits in the
+crossbar instead, in a place of its port (a port has one pick in flight, so 16 places serve). Each
+bank takes its waiting picks round robin over the ports, and a new pick for a bank that has
+waiting picks joins them. Under a steady overload of one bank every port loading it therefore gets
+an equal share, and no pick is spent on a full bank. Status requests are never turned away. The
+update pipeline waits for room instead.
 
 Row-active flags
 ~~~~~~~~~~~~~~~~
@@ -140,11 +145,14 @@ holds B, and A's new value, written in cycle 3, comes from the second source.
 The loop itself is the one-cycle path of the block: forward mux, 10-bit deficit update and
 eligibility test, from the modified-row register back into itself.
 
-Each bank has a two-entry result queue. A read that returns a result (a pick or a configuration
+Each bank has a three-entry result queue. A read that returns a result (a pick or a configuration
 read) issues only when the queued results plus the result-producing reads in flight leave a free
-entry. Without that rule a bank whose three picks read in cycles 0, 1 and 2 while the merge serves
-other banks would receive a third result into a full queue, and lose a credit and its port's
-in-flight flag for good. The crossbar merges the eight result queues and the configuration unit's
+entry. Without that rule a bank whose picks read in consecutive cycles while the merge serves other
+banks would receive a result into a full queue, and lose a credit and its port's in-flight flag for
+good. Three entries let a bank read three picks in cycles t to t+2 and write their rows back in
+t+3 to t+5, so a stream of picks into one bank keeps its macro busy in every cycle, at one
+read-modify-write every two core cycles. With two entries the third read would wait for the
+first result to leave, and such a bank would reach only two read-modify-writes in five cycles. The crossbar merges the eight result queues and the configuration unit's
 register reads into the credit FIFO round robin, one per cycle.
 
 Credit FIFO slots
@@ -228,9 +236,7 @@ slots. The 16 entries give twice that.
 The sizing parameter is ``BANK_QUEUE_DEPTH``, accepted from 2 to 8. It was planned at 4, and
 after the first synthesis it is set to 8, the depth that comes nearest the estimate of about 50,000
 instances (44,978 placed, against 41,396 at depth 4). The workload is run at 2, 4 and 8 by the depth
-sweep script, which records the status and credit rates at each. Note that a bank does not count a
-result popped in the same cycle when it decides whether a read may issue, so a third pick to one
-bank in a row waits a cycle even while the merge drains its queue.
+sweep script, which records the status and credit rates at each.
 
 Clocks
 ------

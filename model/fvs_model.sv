@@ -373,6 +373,7 @@ package fvs_model;
     int wrr_weight[WRR_CLASSES];
     int wrr_class;
     int wrr_count;
+    bit wrr_ended;
     longint picks;
     longint credits;
 
@@ -387,6 +388,7 @@ package fvs_model;
       foreach (wrr_weight[c]) wrr_weight[c] = 0;
       wrr_class = UNKNOWN;
       wrr_count = 0;
+      wrr_ended = 0;
       picks = 0;
       credits = 0;
     endfunction
@@ -401,13 +403,14 @@ package fvs_model;
       other.wrr_weight = wrr_weight;
       other.wrr_class = wrr_class;
       other.wrr_count = wrr_count;
+      other.wrr_ended = wrr_ended;
       other.picks = picks;
       other.credits = credits;
       return other;
     endfunction
 
     function bit same_state(port_model other);
-      if (wrr_class != other.wrr_class || wrr_count != other.wrr_count) return 0;
+      if (wrr_class != other.wrr_class || wrr_count != other.wrr_count || wrr_ended != other.wrr_ended) return 0;
       if (pointer != other.pointer) return 0;
       if (deficit != other.deficit) return 0;
       return 1;
@@ -445,7 +448,7 @@ package fvs_model;
       if (class_active(7)) return 7;
       if (class_active(6)) return 6;
       if (wrr_class == UNKNOWN) return UNKNOWN;
-      if (class_active(wrr_class) && wrr_count < wrr_weight[wrr_class] + 1) return wrr_class;
+      if (class_active(wrr_class) && !wrr_ended) return wrr_class;
       next = wrr_class;
       for (int step = 0; step < WRR_CLASSES; step++) begin
         next = (next == 0) ? WRR_CLASSES - 1 : next - 1;
@@ -495,6 +498,9 @@ package fvs_model;
           wrr_class = class_index;
           wrr_count = 0;
         end
+        // A weight lowered inside a turn ends the turn at this pick, and one raised after the
+        // last pick of a turn does not reopen it
+        wrr_ended = wrr_count >= wrr_weight[class_index];
         wrr_count++;
       end
 

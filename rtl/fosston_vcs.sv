@@ -310,6 +310,7 @@ module fosston_vcs #(
   logic [7:0]   bank_pick_valid;
   logic [7:0]   bank_config_valid;
   logic [12:0]  pick_voq;
+  logic [103:0] bank_pick_voq;
   logic [7:0]   result_valid;
   logic [7:0]   result_read;
   logic [7:0]   result_credit;
@@ -340,6 +341,7 @@ module fosston_vcs #(
     .bank_pick_valid   (bank_pick_valid),
     .bank_config_valid (bank_config_valid),
     .pick_voq          (pick_voq),
+    .bank_pick_voq     (bank_pick_voq),
     .result_valid      (result_valid),
     .result_read       (result_read),
     .result_credit     (result_credit),
@@ -377,8 +379,8 @@ module fosston_vcs #(
       .status_slot    (status_voq[4:3]),
       .status_value   (status_value),
       .pick_valid     (bank_pick_valid[index]),
-      .pick_row       (pick_voq[12:5]),
-      .pick_slot      (pick_voq[4:3]),
+      .pick_row       (bank_pick_voq[13 * index + 5 +: 8]),
+      .pick_slot      (bank_pick_voq[13 * index + 3 +: 2]),
       .config_valid   (bank_config_valid[index]),
       .config_read    (config_read),
       .config_row     (config_voq[12:5]),
@@ -431,6 +433,9 @@ module fosston_vcs #(
   // the merge writes its credit in stage 9. The age is 1 in stage 2, so it is 7 in stage 9.
   logic [3:0]  pick_age [16];
   logic [15:0] pick_unobstructed;
+  logic [2:0]  pick_bank;
+
+  assign pick_bank = pick_voq[2:0] ^ pick_voq[8:6] ^ pick_voq[11:9];
 
   always_ff @(posedge clk_core) begin
     for (int port = 0; port < 16; port++) begin
@@ -442,7 +447,8 @@ module fosston_vcs #(
           pick_age[port] <= pick_age[port] + 4'd1;
         end
         if (select_valid && (select_port == 4'(port))) begin
-          if (!bank_idle[pick_voq[2:0] ^ pick_voq[8:6] ^ pick_voq[11:9]] || (bank_status_valid != 8'd0)) begin
+          if (!bank_idle[pick_bank] || (bank_status_valid != 8'd0) || !bank_pick_valid[pick_bank]
+              || (bank_pick_voq[13 * pick_bank +: 13] != pick_voq)) begin
             pick_unobstructed[port] <= 1'b0;
           end
         end

@@ -112,9 +112,10 @@ module fvs_bank #(
   logic [63:0]              new_row;
 
   logic [1:0]               result_count_q;
-  logic                     result_head_q;
+  logic [1:0]               result_head_q;
+  logic [1:0]               result_head_plus_one;
+  logic [1:0]               result_tail;
   logic                     result_push;
-  logic                     result_slot;
   logic [2:0]               results_ahead;
 
   typedef struct packed {
@@ -126,7 +127,7 @@ module fvs_bank #(
     logic [15:0] state;
   } result_t;
 
-  result_t                  result_q [2];
+  result_t                  result_q [3];
   result_t                  result_head;
 
   // Arrivals: a status request goes ahead of a pick in the same cycle
@@ -206,11 +207,13 @@ module fvs_bank #(
   assign head_request = entries[head_q];
 
   // Issue: the write-back of a read three cycles ago takes the macro, and a request with a
-  // result issues only while the result queue has room for every result already on its way
+  // result issues only while the result queue has room for every result already on its way.
+  // Three result entries let three reads go out back to back ahead of their three write-backs,
+  // so a stream of picks to one bank keeps the macro busy every cycle.
   assign results_ahead = {1'b0, result_count_q}
                        + {2'b00, stage1_valid_q & stage1_request_q.kind[0]}
                        + {2'b00, stage2_valid_q & stage2_request_q.kind[0]};
-  assign issue = (count_q != '0) & !stage3_valid_q & (!head_request.kind[0] | (results_ahead < 3'd2));
+  assign issue = (count_q != '0) & !stage3_valid_q & (!head_request.kind[0] | (results_ahead < 3'd3));
 
   // Macro port
   assign macro_ce = init_valid | stage3_valid_q | issue;
@@ -374,15 +377,23 @@ module fvs_bank #(
 
   // Result queue
   assign result_push = stage2_valid_q & stage2_request_q.kind[0];
-  assign result_slot = result_head_q ^ (result_count_q == 2'd1);
+  assign result_head_plus_one = (result_head_q == 2'd2) ? 2'd0 : result_head_q + 2'd1;
+
+  always_comb begin
+    case (result_count_q)
+      2'd0:    result_tail = result_head_q;
+      2'd1:    result_tail = result_head_plus_one;
+      default: result_tail = (result_head_plus_one == 2'd2) ? 2'd0 : result_head_plus_one + 2'd1;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       result_count_q <= 2'd0;
-      result_head_q <= 1'b0;
+      result_head_q <= 2'd0;
     end else begin
       if (result_pop) begin
-        result_head_q <= !result_head_q;
+        result_head_q <= result_head_plus_one;
       end
       result_count_q <= result_count_q + 2'(result_push) - 2'(result_pop);
     end
@@ -390,12 +401,12 @@ module fvs_bank #(
 
   always_ff @(posedge clk) begin
     if (result_push) begin
-      result_q[result_slot].read <= stage2_request_q.kind[1];
-      result_q[result_slot].credit <= new_credit;
-      result_q[result_slot].stay <= new_stay;
-      result_q[result_slot].row <= stage2_request_q.row;
-      result_q[result_slot].slot <= stage2_request_q.slot;
-      result_q[result_slot].state <= old_state;
+      result_q[result_tail].read <= stage2_request_q.kind[1];
+      result_q[result_tail].credit <= new_credit;
+      result_q[result_tail].stay <= new_stay;
+      result_q[result_tail].row <= stage2_request_q.row;
+      result_q[result_tail].slot <= stage2_request_q.slot;
+      result_q[result_tail].state <= old_state;
     end
   end
 
@@ -425,7 +436,7 @@ module fvs_bank #(
     stage2_valid_q |-> row_in == ((stage3_valid_q && (stage3_row_q == stage2_request_q.row)) ? modified_row_q : shadow_row[stage2_request_q.row]));
 
   result_queue_never_full_on_arrival: assert property (@(posedge clk) disable iff (reset)
-    result_push |-> result_count_q != 2'd2);
+    result_push |-> result_count_q != 2'd3);
 
   result_pop_only_when_valid: assert property (@(posedge clk) disable iff (reset)
     result_pop |-> result_valid);

@@ -132,7 +132,7 @@ module fvs_class_sched (
         turn_q <= saved_turn_q;
         count_q <= saved_count_q;
       end else if (pick_start & (grant == 4'(port)) & weighted) begin
-        if (used == weight) begin
+        if (used >= weight) begin
           turn_q <= (wrr_class == 3'd0) ? 3'd5 : wrr_class - 3'd1;
           count_q <= 4'd0;
         end else begin
