@@ -339,8 +339,8 @@ module fvs_bank_directed_tb;
 
     requests = '{'{1'b0, 8'h50, 2'd0, NORMAL}, '{1'b0, 8'h51, 2'd0, NORMAL},
                  '{1'b1, 8'h40, 2'd0, EMPTY}, '{1'b1, 8'h41, 2'd1, EMPTY}, '{1'b1, 8'h42, 2'd2, EMPTY},
-                 '{1'b0, 8'h52, 2'd0, NORMAL}, '{1'b0, 8'h53, 2'd0, NORMAL},
-                 '{1'b1, 8'h43, 2'd3, EMPTY}, '{1'b1, 8'h44, 2'd0, EMPTY}, '{1'b1, 8'h45, 2'd1, EMPTY}};
+                 '{1'b1, 8'h43, 2'd3, EMPTY}, '{1'b0, 8'h52, 2'd0, NORMAL}, '{1'b0, 8'h53, 2'd0, NORMAL},
+                 '{1'b1, 8'h44, 2'd0, EMPTY}, '{1'b1, 8'h45, 2'd1, EMPTY}};
 
     // Quanta 32, 16, 8, none, 32 and 16 against the credit price of 16
     expected[0] = '{voq_of(8'h40, 2'd0), 1'b1, 1'b1};
@@ -351,8 +351,8 @@ module fvs_bank_directed_tb;
     expected[5] = '{voq_of(8'h45, 2'd1), 1'b1, 1'b0};
 
     // A result read may issue only while queued results plus result reads issued in the two
-    // cycles before stay below 2. The merge pops in every valid cycle from cycle 14 on, so the
-    // third pick waits for cycle 15 and the last one, at cycle 23, still sees two results ahead.
+    // cycles before stay below 3. The fourth pick finds three results owed in cycle 9 and waits
+    // until the merge, which pops in every valid cycle from cycle 14 on, has taken one.
     for (int cycle = 0; cycle <= LAST_CYCLE; cycle++) begin
       macro_plan[cycle] = "-";
       valid_plan[cycle] = 1'b0;
@@ -364,26 +364,25 @@ module fvs_bank_directed_tb;
     macro_plan[5] = write_of(8'h51);
     macro_plan[6] = write_of(8'h40);
     macro_plan[7] = read_of(8'h41);
+    macro_plan[8] = read_of(8'h42);
     macro_plan[10] = write_of(8'h41);
-    macro_plan[15] = read_of(8'h42);
+    macro_plan[11] = write_of(8'h42);
+    macro_plan[15] = read_of(8'h43);
     macro_plan[16] = read_of(8'h52);
     macro_plan[17] = read_of(8'h53);
-    macro_plan[18] = write_of(8'h42);
+    macro_plan[18] = write_of(8'h43);
     macro_plan[19] = write_of(8'h52);
     macro_plan[20] = write_of(8'h53);
-    macro_plan[21] = read_of(8'h43);
-    macro_plan[22] = read_of(8'h44);
-    macro_plan[24] = write_of(8'h43);
-    macro_plan[25] = write_of(8'h44);
-    macro_plan[26] = read_of(8'h45);
-    macro_plan[29] = write_of(8'h45);
-    for (int cycle = 6; cycle <= 15; cycle++) begin
+    macro_plan[21] = read_of(8'h44);
+    macro_plan[22] = read_of(8'h45);
+    macro_plan[24] = write_of(8'h44);
+    macro_plan[25] = write_of(8'h45);
+    for (int cycle = 6; cycle <= 16; cycle++) begin
       valid_plan[cycle] = 1'b1;
     end
     valid_plan[18] = 1'b1;
     valid_plan[24] = 1'b1;
     valid_plan[25] = 1'b1;
-    valid_plan[29] = 1'b1;
 
     sent = 0;
     outstanding = 0;
@@ -401,7 +400,7 @@ module fvs_bank_directed_tb;
       if (outstanding > worst_outstanding) begin
         worst_outstanding = outstanding;
       end
-      check(outstanding <= 2, $sformatf("cycle %0d: %0d pick results queued or in flight", cycle, outstanding));
+      check(outstanding <= 3, $sformatf("cycle %0d: %0d pick results queued or in flight", cycle, outstanding));
 
       status_valid = 1'b0;
       pick_valid = 1'b0;
@@ -433,7 +432,7 @@ module fvs_bank_directed_tb;
 
     // Every pick answered once, in order
     check(sent == 10, $sformatf("only %0d of 10 requests entered the queue", sent));
-    check(worst_outstanding == 2, $sformatf("at most %0d pick results were owed, expected 2", worst_outstanding));
+    check(worst_outstanding == 3, $sformatf("at most %0d pick results were owed, expected 3", worst_outstanding));
     check(received.size() == 6, $sformatf("%0d results for 6 picks", received.size()));
     for (int index = 0; index < 6; index++) begin
       if (index < received.size()) begin
