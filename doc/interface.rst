@@ -171,7 +171,7 @@ Address           Name              Access  Reset    Content
 0x0000            ``ID``            RO      see      32'h4656_5301
 0x0001            ``CONTROL``       RW      0x1      [0] scheduler enable
 0x0002            ``PORT_STOP``     RW      0x0      [15:0] one bit per port: 1 stops new picks
-                                                     of the port (release 1.2)
+                                                     of the port
 0x0010 + port     ``PACE``          RW      0x0      [16] paced, [15:0] rate, credits per core cycle
                                                      in units of 1/65,536
 0x0020 + port     ``WRR``           RW      0x0      [4c+3:4c] weight of class c, for c = 0 to 5
@@ -194,8 +194,8 @@ Address           Name              Access  Reset    Content
 start word, and may count words dropped after it. ``CREDIT_CNT`` can run
 ahead of the credits seen on the link by the up to 16 messages held in the credit FIFO.
 
-``PORT_STOP`` was added in release 1.2 as a functional ECO. In release 1.1 its address is
-unlisted, so it reads 0 and a write to it is ignored.
+``PORT_STOP`` was added in release 1.2. In release 1.1 its address is unlisted, so it reads 0 and
+a write to it is ignored.
 
 Scheduling
 ----------

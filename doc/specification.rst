@@ -535,74 +535,20 @@ the floorplan an odb script swaps every flop to SDFH, and after global placement
 chains by location: one ``clk_fab`` chain on ``scan_in[0]`` and seven ``clk_core`` chains. No chain
 ends on a synchronizer's first stage. SDFHx1 has only QN, so each chain inverts between flops.
 
-Release 1.2: port stop ECO
---------------------------
+Port stop register
+------------------
 
-Release 1.2 adds the ``PORT_STOP`` register (interface specification, sections Registers and
-Port stop) as a functional ECO on release 1.1's final database. Release 1.1's RTL and flow stay
-as they are, so make rebuilds that database unchanged. The RTL, model and testbench changes are
-patches in ``eco/port_stop``, which make applies to a copy under ``build``, and the ECO stage
-(``make eco-port-stop``, script ``eco/port_stop/eco.tcl``) adds the cells to a copy of the
-database in ``build/fosston_vcs_port_stop``. The level signs off as ``fosston_vcs_port_stop``
-with the same limits, a ``[frozen]`` table that keeps every start cell in place, and goals on the
-ECO's own figures.
+``fvs_config`` holds the 16 ``PORT_STOP`` flops (interface specification, sections Registers and
+Port stop), written like ``CONTROL`` by a register write to 0x0002 and read through the 0x000x
+group of the read mux. ``fvs_class_sched`` takes the stop vector and clears a stopped port's
+``eligible``. The stop flops change only on a register write, so the stop term sits beside the
+pacer's ready term and off the row-active path to the grant.
 
-In the RTL, ``fvs_config`` holds the 16 stop flops, written like ``CONTROL`` by a register write
-to 0x0002 and read through the 0x000x group of the read mux. ``fvs_class_sched`` takes the stop
-vector and clears a stopped port's ``eligible``. The block's ports do not change.
-
-The ECO is mapped by hand, because no tool computes a functional patch. The script finds each
-signal it needs by query on the start database, and each query must find exactly one net:
-
-================================  ==================================================================
-Signal                            Found as
-================================  ==================================================================
-core reset                        the shared B input of the 32 ``PACE`` and ``WRR`` clock-gate enable
-                                  drivers (AO21)
-``register_write``                the one other net in all 32 enable cones within three gates
-command address [15:0]            the D inputs of ``response_address``, through buffers
-write data with reset folded in   the D inputs of ``pace_rate[15:0]`` (port 0's ``PACE`` bits)
-read data                         the D inputs of ``response_data[15:0]``
-pacer ready term of each port     the input of the port's three-input eligibility gate whose
-                                  registers are that port's bucket, beside the in-flight flag and
-                                  the row-active term
-================================  ==================================================================
-
-The new logic is 87 cells:
-
-========================  ================================================================  =====
-Cells                     Function                                                          Count
-========================  ================================================================  =====
-SDFHx1                    stop flops ``port_stop[15:0]``, named as synthesis names them        16
-INVx1                     stop bit from the flop's QN                                          16
-AO22x1                    load-enable mux: new data while enabled, else the held bit           16
-AO21x1                    read term OR'ed into ``response_data[15:0]``                         16
-AND2x2 or OR2x2           stop bit joined to the pacer term of each port                       16
-OR5x1, NOR3x1, AND2x4     address 0x0002 decode                                                 5
-AO21x2, INVx3             load enable (reset, or ``register_write`` at 0x0002), complement      2
-========================  ================================================================  =====
-
-The stop flops are early, because they change only on a register write, so the stop bit joins
-each port's pacer ready term and not the gate's output. The row-active term keeps its one gate
-to the grant, and the record shows that path before and after. Where synthesis built the port's
-eligibility as an AND3 the stop bit enters as an AND2 with the flop's QN, and where it built the
-complement as an OR3 it enters as an OR2 with the stop bit. At address 0x0002 release 1.1's read
-mux gives 0, so the stop bit can be OR'ed in after it.
-
-Each new cell starts at the mean of the cells it connects to, and the detailed placer moves it
-into the nearest free sites while every start cell is locked, with the rule set's padding. The
-fill is taken out first and put back afterwards. Every stop flop is clocked from the leaf net of
-the nearest ungated ``clk_core`` register and takes that register's scan enable. The flops join
-the seven core chains just ahead of the nearest chain member, and the shorter chains take more of
-them, so that the chains differ by at most one flop (1,085 and 1,086 flops).
-
-A new scan hop joins two flops with no cell between them, the path that missed hold at FF by 1.2
-ps in the third routed pass. The flow's hold repair never sees the ECO's cells, so the ECO stage
-repairs hold itself in both modes, in the order of the flow: functional paths, scan paths into SI
-with the test pins free, then the shift mode. Its guard is 2 ps, release 1.1's ECO guard, since
-the other nets carry extracted parasitics. The nets of the new cells, and the nets of their
-neighbours within 2 um, are then routed again with the stacked clock trunk held as in the routed
-stage, and the trunk's wiring is copied back from the start database.
+Release 1.2 added the register as a functional ECO on release 1.1's final database: 87 cells
+mapped by hand, with the RTL, model and testbench changes as patches. Release 1.3 carries it in
+the RTL and builds the block from synthesis. The ECO's script, patches and level configuration
+stay under ``eco/port_stop`` and run at commit a0682bc (``make eco-port-stop`` and ``make
+signoff-port-stop``), and the run record of runs K2 to K4 describes the mapping.
 
 Verification
 ------------
