@@ -514,11 +514,13 @@ module fvs_tb;
     end
   endfunction
 
-  // fabric reset: words and packets close to it may have been lost in the status FIFO
+  // Fabric reset: words and packets close to it may have been lost in the status FIFO. It is
+  // booked once stat_ready must be low, because words are still accepted in the first cycles
+  // of rst_fab_n and the block may drop those as well.
   function automatic void fab_reset_losses();
     foreach (recent_status[i])
       if (fab_cycle - recent_status[i].cycle <= RECENT_CYCLES) begin
-        voq_uncertain[recent_status[i].voq] = 1;
+        set_uncertain(recent_status[i].voq, 1);
         status_lo--;
       end
     foreach (recent_packets[i])
@@ -638,8 +640,10 @@ module fvs_tb;
 
     if (!rst_fab_n) begin
       fab_low_edges++;
-      if (fab_low_edges == 1) fab_reset_losses();
-      if (fab_low_edges == fab_fall_limit + 1) fab_reset_skips();
+      if (fab_low_edges == fab_fall_limit + 1) begin
+        fab_reset_losses();
+        fab_reset_skips();
+      end
       if (fab_low_edges == 1 && trace_port >= 0) $display("trace %0.1f ns rst_fab_n asserted", $realtime);
       if (checks_on && fab_low_edges > fab_fall_limit) begin
         if (stat_ready !== 1'b0) fail($sformatf("stat_ready high %0d cycles into rst_fab_n", fab_low_edges - 1));
