@@ -765,6 +765,8 @@
     int ports[$];
     longint stall_start;
     longint stall_cycles;
+    int picks_a;
+    int picks_b;
 
     power_on();
 
@@ -827,10 +829,11 @@
       wait_ns(3000.0);
       credits_a = voq_credits[target] - start_a;
       credits_b = voq_credits[partner] - start_b;
-      if (credits_a * (value[19:16] + 1) - credits_b * (value[23:20] + 1) > (value[23:20] + 1) * (value[19:16] + 1)
-                                                                   + 17 * (value[23:20] + 1) ||
-          credits_b * (value[23:20] + 1) - credits_a * (value[19:16] + 1) > (value[23:20] + 1) * (value[19:16] + 1)
-                                                                   + 17 * (value[23:20] + 1))
+      // signed picks per turn, since either difference below may be negative
+      picks_a = int'(value[23:20]) + 1;
+      picks_b = int'(value[19:16]) + 1;
+      if (credits_a * picks_b - credits_b * picks_a > picks_a * picks_b + 17 * picks_a ||
+          credits_b * picks_a - credits_a * picks_b > picks_a * picks_b + 17 * picks_a)
         fail($sformatf("WRR %08h: classes 5 and 4 got %0d and %0d credits", value, credits_a, credits_b));
     end
     config_write(REG_PACE + 9, 32'h0001_0000 | PACE_RATE_PORT);
