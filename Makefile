@@ -137,6 +137,16 @@ unit:
 	tests/unit/run_core.sh directed build/unit/directed
 	tests/unit/run_core.sh directed build/unit/directed2 -GBANK_QUEUE_DEPTH=2
 
+# Bench runs beside the sign-off command's: the directed scheduler tests on a copy of the design
+# at BANK_QUEUE_DEPTH 2, and one test over a range of seeds at depth 8
+.PHONY: bench-depths bench-seeds
+SWEEP_TEST  ?= reset_fab
+SWEEP_SEEDS ?= 1 100
+bench-depths:
+	tb/bench_depths.sh
+bench-seeds:
+	tb/seed_sweep.sh $(SWEEP_TEST) $(SWEEP_SEEDS)
+
 # Each RTL assertion named here must fire in the testbench on a broken copy of the RTL, and
 # none may fire on the intact RTL in the same tests
 .PHONY: assertions-bad

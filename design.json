@@ -37,9 +37,12 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=config", "+test=schedule", "+test=turns", "+test=paced",
-                 "+test=hazard", "+test=reset_core", "+test=reset_fab", "+test=reset_both", "+test=reset_phase",
-                 "+test=port_stop", "+test=workload +port_stop=0c31"]
+    "plusargs": ["+test=workload +seed=1", "+test=workload +port_stop=0c31 +seed=1",
+                 "+test=config:schedule:turns +seed=1", "+test=paced:hazard:port_stop +seed=1",
+                 "+test=reset_core:reset_both +seed=1:2:3",
+                 "+test=reset_fab +seed=21:1:90", "+test=reset_fab +seed=53:98:113",
+                 "+test=reset_phase +seed=25:116:1", "+test=reset_phase +seed=100:140:2",
+                 "+test=wrr_lower +seed=1", "+test=one_bank +seed=1", "+test=starve +seed=1"]
   },
   "spec": "doc/specification.rst",
   "model": "model/fvs_model.sv",

@@ -24,6 +24,14 @@ module fvs_tb;
   localparam int PEER_CREDITS = 2 * VISIT_CREDITS;
 
   localparam int STALL_READY_CYCLES = 3000;
+
+  // Starvation watch. At one credit every two core cycles the 16 ports get a credit each in 32
+  // core cycles, so a port with work that waits 16 times that while the other ports take 64
+  // credits has been passed over. The watch of a port starts 800 core cycles (the status path
+  // of STALE_READY_CYCLES) after it gains work or the scheduler starts.
+  localparam int STARVE_CORE_CYCLES = PORTS * 2 * 16;
+  localparam int STARVE_PEER_CREDITS = PORTS * 4;
+  localparam int STARVE_SETTLE_CORE_CYCLES = 800;
   localparam int MAX_ERRORS_SHOWN = 40;
 
   // clocks and resets
@@ -76,6 +84,7 @@ module fvs_tb;
   longint fab_cycle = 0;
   longint core_cycle = 0;
   bit checks_on = 0;
+  int bench_seed = 1;
 
   function automatic void fail(string text);
     errors++;
@@ -180,6 +189,7 @@ module fvs_tb;
   int voq_status[VOQS];
   bit voq_ever_active[VOQS];
   bit voq_uncertain[VOQS];
+  int port_uncertain[PORTS];
   longint voq_empty_ready[VOQS];
   longint voq_credits[VOQS];
   int flow_weight[VOQS];
@@ -261,7 +271,14 @@ module fvs_tb;
   int lost_read_address[$];
   longint lost_read_until = 0;
 
+  function automatic void set_uncertain(int voq, bit uncertain);
+    if (uncertain && !voq_uncertain[voq]) port_uncertain[voq_port(voq)]++;
+    if (!uncertain && voq_uncertain[voq]) port_uncertain[voq_port(voq)]--;
+    voq_uncertain[voq] = uncertain;
+  endfunction
+
   function automatic void clear_voq_state();
+    foreach (port_uncertain[p]) port_uncertain[p] = 0;
     foreach (voq_status[v]) begin
       voq_status[v] = STATUS_EMPTY;
       voq_ever_active[v] = 0;
@@ -314,7 +331,7 @@ module fvs_tb;
     if (status == STATUS_EMPTY && voq_status[voq] != STATUS_EMPTY) voq_empty_ready[voq] = ready_cycles;
     if (service_check_on) service_status(voq, status);
     voq_status[voq] = status;
-    voq_uncertain[voq] = 0;
+    set_uncertain(voq, 0);
     status_hi++;
     status_lo++;
     recent_status.push_back('{cycle: fab_cycle, voq: voq});
@@ -430,12 +447,19 @@ module fvs_tb;
 
   int trace_port = -1;
 
+  // credits of one port in arrival order, with -1 for each response, for tests that follow a
+  // port credit by credit
+  int credit_log_port = -1;
+  int credit_log[$];
+
   function automatic void on_credit(int voq);
     string mismatch;
     credits_seen++;
     credits_since_core_reset++;
     voq_credits[voq]++;
     port_credits[voq_port(voq)]++;
+    starve_restart(voq_port(voq), 0);
+    if (voq_port(voq) == credit_log_port) credit_log.push_back(voq);
     if (credit_capture[voq_port(voq)]) credit_times[voq_port(voq)].push_back($realtime);
     if (stop_watch[voq_port(voq)]) begin
       stop_late_credits++;
@@ -470,6 +494,7 @@ module fvs_tb;
     int chosen;
     bit first_of_tag[int];
     responses_seen++;
+    if (credit_log_port >= 0) credit_log.push_back(-1);
     chosen = -1;
     foreach (pending_reads[i]) begin
       if (first_of_tag.exists(pending_reads[i].tag)) continue;
@@ -543,14 +568,74 @@ module fvs_tb;
   endfunction
 
   // ------------------------------------------------------------------
+  // Starvation watch
+
+  // Tests clear starve_watch_on while status words flood one bank. Picks to that bank may
+  // then end early for as long as the flood lasts, which the bound does not allow for.
+  bit starve_watch_on = 1;
+  longint starve_from[PORTS];
+  longint starve_mark[PORTS];
+  bit starve_reported[PORTS];
+
+  function automatic void starve_restart(int port, int settle_core_cycles);
+    starve_from[port] = core_cycle + settle_core_cycles;
+    starve_mark[port] = credits_seen - port_credits[port];
+  endfunction
+
+  // Unpaced ports only, since a paced port waits for its bucket
+  function automatic bit starve_watched(int port, bit reset_now);
+    return starve_watch_on && checks_on && !reset_now && fab_cycle - last_reset_cycle > 1000 && regs.control[0]
+           && port_active[port] > 0 && port_uncertain[port] == 0 && !regs.port_stop[port]
+           && !regs.pace[port][16];
+  endfunction
+
+  function automatic void starve_check(bit reset_now);
+    longint peer_credits;
+    for (int p = 0; p < PORTS; p++) begin
+      if (!starve_watched(p, reset_now)) begin
+        starve_restart(p, STARVE_SETTLE_CORE_CYCLES);
+        continue;
+      end
+      peer_credits = credits_seen - port_credits[p] - starve_mark[p];
+      if (core_cycle < starve_from[p]) begin
+        starve_mark[p] = credits_seen - port_credits[p];
+      end else if (core_cycle - starve_from[p] > STARVE_CORE_CYCLES && peer_credits >= STARVE_PEER_CREDITS
+                   && !starve_reported[p]) begin
+        fail($sformatf("port %0d with %0d active VOQs got no credit in %0d core cycles while the other ports took %0d (starvation bound %0d core cycles)",
+                       p, port_active[p], core_cycle - starve_from[p], peer_credits, STARVE_CORE_CYCLES));
+        starve_reported[p] = 1;
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
   // Credit link receiver
 
   int ready_percent = 100;
   int ready_low_burst = 0;
   int ready_low_left = 0;
 
+  // A standard simulator gives each process its own generator, so the two processes that draw
+  // on the link seed theirs from +seed as well. Verilator shares one generator, seeded by the
+  // run, and a process handle would take draws from it, so it is left out there.
+  bit receiver_seeded = 0;
+  bit monitor_seeded = 0;
+
+  function automatic void seed_process(int salt);
+    process current;
+    current = process::self();
+    current.srandom(bench_seed + salt);
+  endfunction
+
+  // The first cycle takes no draw. In Verilator the $urandom(seed) of the run has used it, so a
+  // run at +seed=N repeats the stimulus of a run at +verilator+seed+N before the plusarg existed.
   always @(posedge clk_fab) begin
-    if (ready_low_left > 0) begin
+    if (!receiver_seeded) begin
+`ifndef VERILATOR
+      seed_process(1);
+`endif
+      receiver_seeded = 1;
+    end else if (ready_low_left > 0) begin
       ready_low_left--;
       crd_ready <= 0;
     end else if ($urandom_range(99) < ready_percent) begin
@@ -591,6 +676,12 @@ module fvs_tb;
   always @(posedge clk_fab) begin
     bit reset_now;
     bit transfer;
+    if (!monitor_seeded) begin
+`ifndef VERILATOR
+      seed_process(2);
+`endif
+      monitor_seeded = 1;
+    end
     fab_cycle++;
     reset_now = !rst_core_n || !rst_fab_n;
     if (reset_now) last_reset_cycle = fab_cycle;
@@ -720,6 +811,7 @@ module fvs_tb;
                      quiet_ready_cycles, running_active()));
       stall_reported = 1;
     end
+    starve_check(reset_now);
   end
 
   // ------------------------------------------------------------------
@@ -926,6 +1018,7 @@ module fvs_tb;
 
   // both resets from power-up, released in random order
   task automatic power_on();
+    checks_on = 0;
     rst_core_n = 0;
     rst_fab_n = 0;
     stat_valid = 0;
@@ -937,6 +1030,21 @@ module fvs_tb;
     test_mode = 0;
     scan_in = 0;
     offered = idle_item();
+
+    // bench settings left by an earlier test of the run
+    send_queue.delete();
+    sender_pause = 0;
+    random_on = 0;
+    idle_percent = 0;
+    ready_percent = 100;
+    ready_low_burst = 0;
+    ready_low_left = 0;
+    service_check_on = 0;
+    credit_log_port = -1;
+    stall_reported = 0;
+    starve_watch_on = 1;
+    foreach (starve_reported[p]) starve_reported[p] = 0;
+
     core_fall_limit = 100;
     fab_fall_limit = 100;
     foreach (voq_credits[v]) begin
@@ -1232,21 +1340,8 @@ module fvs_tb;
   // ------------------------------------------------------------------
   // Run
 
-  initial begin
-    real limit_us;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    void'($value$plusargs("trace_port=%d", trace_port));
-    limit_us = 200.0;
-    fork
-      begin
-        #(limit_us * 1000.0);
-        $display("BENCH FAIL watchdog: test %s still running after %0.0f us", test_name, limit_us);
-        $finish;
-      end
-    join_none
-
-    check_crc_vectors();
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "config": test_config();
       "schedule": test_schedule();
@@ -1258,8 +1353,75 @@ module fvs_tb;
       "reset_both": test_reset_both();
       "reset_phase": test_reset_phase();
       "port_stop": test_port_stop();
-      default: fail($sformatf("unknown test %s", test_name));
+      "wrr_lower": test_wrr_lower();
+      "one_bank": test_one_bank();
+      "starve": test_starve();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  function automatic void split_list(string text, ref string items[$]);
+    int start;
+    items.delete();
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ":") begin
+        items.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  // +test=A:B runs the tests in turn and +seed=S:T runs that list once for each seed. Only the
+  // first seed of a list repeats a run of its own, since the later ones start at another phase
+  // of the two clocks.
+  initial begin
+    string seed_text;
+    string seed_items[$];
+    string test_items[$];
+    int seeds[$];
+    int errors_before;
+    real limit_us;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("trace_port=%d", trace_port));
+    seed_text = "1";
+    void'($value$plusargs("seed=%s", seed_text));
+    split_list(test_name, test_items);
+    split_list(seed_text, seed_items);
+
+    // A seed of 0 asks Verilator for a random one, so 0 is refused
+    foreach (seed_items[i]) begin
+      seeds.push_back(seed_items[i].atoi());
+      if (seeds[i] <= 0) begin
+        $display("BENCH FAIL +seed=%s: every seed must be a positive number", seed_text);
+        $finish;
+      end
+    end
+    bench_seed = seeds[0];
+
+    limit_us = 200.0 * seeds.size() * test_items.size();
+    fork
+      begin
+        #(limit_us * 1000.0);
+        $display("BENCH FAIL watchdog: test %s still running after %0.0f us", test_name, limit_us);
+        $finish;
+      end
+    join_none
+
+    foreach (seeds[s]) begin
+      bench_seed = seeds[s];
+      $display("seed %0d", bench_seed);
+      seed_process(0);
+      void'($urandom(bench_seed));
+      probe_number = 0;
+      if (s == 0) check_crc_vectors();
+      foreach (test_items[t]) begin
+        errors_before = errors;
+        run_test(test_items[t]);
+        if (seeds.size() * test_items.size() > 1)
+          $display("test %s seed %0d: %0d errors", test_items[t], bench_seed, errors - errors_before);
+      end
+    end
 
     fab_cycles(50);
     if (errors == 0) $display("BENCH PASS");

@@ -611,10 +611,12 @@
     random_status_max = STATUS_EMPTY;
     idle_percent = 30;
     read_registers('{REG_PICK_CNT, REG_RMW_CNT, REG_STATUS_CNT}, counts_before);
+    starve_watch_on = 0;
     random_on = 1;
     fab_cycles(3000);
     random_on = 0;
     read_registers('{REG_PICK_CNT, REG_RMW_CNT, REG_STATUS_CNT}, counts_after);
+    starve_watch_on = 1;
     early_picks = longint'(counts_after[0] - counts_before[0]) - longint'(counts_after[1] - counts_before[1])
                   + longint'(counts_after[2] - counts_before[2]);
     $display("turns: %0d picks ended early under load on bank %0d", early_picks, PRESSURE_BANK);
@@ -863,6 +865,7 @@
     ready_low_burst = 40;
     stall_start = fab_cycle;
     stall_cycles = 0;
+    starve_watch_on = 0;
     random_on = 1;
     for (int i = 0; i < 5000; i++) begin
       @(posedge clk_fab);
@@ -875,6 +878,7 @@
     ready_percent = 100;
     ready_low_burst = 0;
     run_tracked(60, 10000.0);
+    starve_watch_on = 1;
     stop_tracking();
     check_counters("after back-pressure");
     check_credit_count("after back-pressure", 1);
@@ -1100,6 +1104,7 @@
 
   task automatic test_reset_both();
     // a random start state: inputs toggle before any reset
+    checks_on = 0;
     rst_core_n = 1;
     rst_fab_n = 1;
     scan_en = 0;
@@ -1477,4 +1482,318 @@
     fab_cycles(300);
     check_counters("at the end");
     check_credit_count("at the end", 1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // WRR weight lowered inside a turn
+
+  // The port is paced to one pick every 128 core cycles, so that a write sent after the k-th
+  // credit of a turn executes well inside the turn of 12 picks
+  localparam int LOWER_PACE_RATE = 512;
+  localparam logic [31:0] LOWER_WRR = 32'h000B_0000;
+  localparam int LOWER_TURN_PICKS = 12;
+
+  // next entry of the credit log: the class of a credit, -1 for a response, -2 on timeout
+  task automatic next_logged(output int entry);
+    real start;
+    start = $realtime;
+    while (credit_log.size() == 0) begin
+      @(posedge clk_fab);
+      if ($realtime - start > 5000.0) begin
+        fail($sformatf("wrr_lower: no credit of port %0d within 5 us", credit_log_port));
+        entry = -2;
+        return;
+      end
+    end
+    entry = credit_log.pop_front();
+    if (entry >= 0) entry = voq_class(entry);
+  endtask
+
+  task automatic next_logged_class(output int class_index);
+    do next_logged(class_index); while (class_index == -1);
+  endtask
+
+  // passes the log up to the next response
+  task automatic skip_to_response();
+    int entry;
+    do next_logged(entry); while (entry >= 0);
+  endtask
+
+  // consumes credits up to the next class 3 credit, so that the next pick opens a class 4 turn
+  task automatic wrr_turn_start(output bit ok);
+    int class_index;
+    do next_logged_class(class_index); while (class_index == 4);
+    ok = class_index == 3;
+    if (class_index >= 0 && !ok) fail($sformatf("wrr_lower: credit of class %0d, only classes 3 and 4 are active", class_index));
+  endtask
+
+  // class 4 credits that follow, up to the first class 3 credit
+  task automatic wrr_turn_rest(output int picks, output bit ok);
+    int class_index;
+    picks = 0;
+    forever begin
+      next_logged_class(class_index);
+      if (class_index != 4) break;
+      picks++;
+    end
+    ok = class_index == 3;
+    if (class_index >= 0 && !ok) fail($sformatf("wrr_lower: credit of class %0d, only classes 3 and 4 are active", class_index));
+  endtask
+
+  task automatic wrr_turn_open(int picks, output bit ok);
+    int class_index;
+    ok = 1;
+    for (int j = 0; j < picks; j++) begin
+      next_logged_class(class_index);
+      if (class_index != 4) begin
+        if (class_index >= 0)
+          fail($sformatf("wrr_lower: class 4 turn of port %0d ended after %0d picks, weight 11 gives %0d",
+                         credit_log_port, j, LOWER_TURN_PICKS));
+        ok = 0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_wrr_lower();
+    int port;
+    int weight;
+    int ahead;
+    int used;
+    int extra;
+    int entry;
+    int tag;
+    bit ok;
+
+    power_on();
+    port = $urandom_range(PORTS - 1);
+    set_control(0);
+    queue_status(voq_id(port, 4, 1), STATUS_NORMAL);
+    queue_status(voq_id(port, 3, 2), STATUS_NORMAL);
+    config_writes('{REG_WRR + port, REG_PACE + port}, '{LOWER_WRR, 32'h0001_0000 | LOWER_PACE_RATE});
+    credit_log_port = port;
+    credit_log.delete();
+    set_control(1);
+
+    // A pick may be in flight when the write executes, and one more pick may still go to
+    // class 4 before the turn passes, so at most two class 4 credits follow the response.
+    wrr_turn_start(ok);
+    for (int lowered_after = 1; lowered_after <= 8 && ok; lowered_after++) begin
+      wrr_turn_open(lowered_after, ok);
+      if (!ok) break;
+      weight = $urandom_range(lowered_after - 1);
+      tag = queue_packet('{command_word(OP_WRITE, REG_WRR + port, {12'h0, 4'(weight), 16'h0}),
+                           command_word(OP_READ, REG_WRR + port, 0)});
+      ahead = 0;
+      forever begin
+        next_logged(entry);
+        if (entry != 4) break;
+        ahead++;
+      end
+      used = lowered_after + ahead;
+      if (entry != -1 || used >= LOWER_TURN_PICKS) begin
+        fail($sformatf("bench: WRR write on port %0d did not execute inside the class 4 turn", port));
+        break;
+      end
+      wrr_turn_rest(extra, ok);
+      $display("wrr_lower: port %0d weight 11 lowered to %0d after %0d picks of class 4, %0d picks before the response, %0d after",
+               port, weight, lowered_after, ahead, extra);
+      if (extra > 2)
+        fail($sformatf("wrr_lower: port %0d class 4 took %0d more picks in a row after its WRR weight was lowered to %0d with %0d picks of the turn done; a class gets weight + 1 picks a turn and a WRR write takes effect from the next pick",
+                       port, extra, weight, used));
+      if (!ok) break;
+      config_write(REG_WRR + port, LOWER_WRR);
+      skip_to_response();
+      wrr_turn_start(ok);
+    end
+
+    // lowered while picks are stopped: none is in flight, so at most one class 4 pick follows
+    if (ok) begin
+      wrr_turn_open(4, ok);
+      if (ok) begin
+        set_control(0);
+        fab_cycles(400);
+        used = 4;
+        while (credit_log.size() > 0) begin
+          next_logged(entry);
+          if (entry == 4) used++;
+          else if (entry >= 0) fail($sformatf("bench: class %0d credit while the picks stop", entry));
+        end
+        weight = $urandom_range(3);
+        config_write(REG_WRR + port, {12'h0, 4'(weight), 16'h0});
+        credit_log.delete();
+        set_control(1);
+        wrr_turn_rest(extra, ok);
+        $display("wrr_lower: port %0d weight 11 lowered to %0d with picks stopped after %0d picks of class 4, %0d after the restart",
+                 port, weight, used, extra);
+        if (extra > 1)
+          fail($sformatf("wrr_lower: port %0d class 4 took %0d more picks in a row after its WRR weight was lowered to %0d with the picks stopped and %0d picks of the turn done; a class gets weight + 1 picks a turn",
+                         port, extra, weight, used));
+      end
+    end
+    credit_log_port = -1;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Credit rate of one bank
+
+  localparam int RATE_WINDOW_CYCLES = 8000;
+
+  task automatic count_window(int cycles, output longint counts[PORTS], output longint total);
+    longint marks[PORTS];
+    longint start_total;
+    foreach (marks[p]) marks[p] = port_credits[p];
+    start_total = credits_seen;
+    fab_cycles(cycles);
+    foreach (counts[p]) counts[p] = port_credits[p] - marks[p];
+    total = credits_seen - start_total;
+  endtask
+
+  function automatic string count_list(longint counts[PORTS]);
+    string text;
+    text = "";
+    foreach (counts[p]) text = {text, $sformatf(" %0d", counts[p])};
+    return text;
+  endfunction
+
+  // one VOQ on every port, at the given class and sources, with the scheduler held until all are set
+  task automatic start_ports(int voqs[PORTS]);
+    set_control(0);
+    foreach (voqs[q]) queue_status(voqs[q], STATUS_NORMAL);
+    wait (send_queue.size() == 0);
+    fab_cycles(50);
+    set_control(1);
+  endtask
+
+  task automatic test_one_bank();
+    int classes[3];
+    int shifts[3];
+    int voqs[PORTS];
+    longint counts[PORTS];
+    longint total;
+    int addresses[$];
+    logic [31:0] values[$];
+    real window_ns;
+    real full_mps;
+    real port_mps;
+    real measured;
+    real lowest;
+
+    classes = '{0, 5, 5};
+    shifts = '{0, 0, 24};
+    full_mps = 1000.0 / (2.0 * core_period_ns);
+    port_mps = real'(PACE_RATE_PORT) / PACE_ONE * 1000.0 / core_period_ns;
+    window_ns = RATE_WINDOW_CYCLES * FAB_PERIOD_NS;
+    for (int q = 0; q < PORTS; q++) begin
+      addresses.push_back(REG_PACE + q);
+      values.push_back(32'h0001_0000 | PACE_RATE_PORT);
+    end
+
+    power_on();
+    foreach (classes[i]) begin
+      if (i > 0) core_reset_and_wait();
+      foreach (voqs[q]) voqs[q] = voq_id(q, classes[i], (q + shifts[i]) % SOURCES);
+      start_ports(voqs);
+      fab_cycles(500);
+
+      // 0.5% allows for the window's edges
+      count_window(RATE_WINDOW_CYCLES, counts, total);
+      measured = real'(total) * 1000.0 / window_ns;
+      $display("one_bank: class %0d, sources shifted by %0d, bank %0d: %0d credits in %0d fab cycles, %0.1f M/s, per port%s",
+               classes[i], shifts[i], bank_of(voqs[0]), total, RATE_WINDOW_CYCLES, measured, count_list(counts));
+      if (measured < 0.995 * full_mps)
+        fail($sformatf("one_bank: 16 ports in bank %0d (class %0d) get %0.1f M credits/s, the block must sustain one credit every two core cycles (%0.1f M/s)",
+                       bank_of(voqs[0]), classes[i], measured, full_mps));
+
+      config_writes(addresses, values);
+      fab_cycles(1000);
+      count_window(RATE_WINDOW_CYCLES, counts, total);
+      lowest = 1.0e9;
+      foreach (counts[q]) begin
+        measured = real'(counts[q]) * 1000.0 / window_ns;
+        if (measured < lowest) lowest = measured;
+        if (measured < 0.995 * port_mps)
+          fail($sformatf("one_bank: port %0d paced at rate %0d in bank %0d (class %0d) gets %0.2f M credits/s, the rate gives %0.2f M/s",
+                         q, PACE_RATE_PORT, bank_of(voqs[q]), classes[i], measured, port_mps));
+      end
+      $display("one_bank: class %0d, sources shifted by %0d, paced: %0d credits, lowest port %0.2f M/s, expected %0.2f, per port%s",
+               classes[i], shifts[i], total, lowest, port_mps, count_list(counts));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Starved ports
+
+  // Every port gets at least half the mean credits of the ports in its bank
+  function automatic void check_fair_share(string what, longint counts[PORTS], int voqs[PORTS]);
+    longint bank_sum[8];
+    int bank_ports[8];
+    real mean;
+    int bank;
+    foreach (bank_sum[b]) begin
+      bank_sum[b] = 0;
+      bank_ports[b] = 0;
+    end
+    foreach (voqs[q]) begin
+      bank = bank_of(voqs[q]);
+      bank_sum[bank] += counts[q];
+      bank_ports[bank]++;
+    end
+    $display("starve: %s, credits per port%s", what, count_list(counts));
+    foreach (voqs[q]) begin
+      bank = bank_of(voqs[q]);
+      mean = real'(bank_sum[bank]) / bank_ports[bank];
+      if (counts[q] == 0 || counts[q] < mean / 2.0)
+        fail($sformatf("starve: %s: port %0d (VOQ %04h, bank %0d) got %0d credits, below half the mean of %0.1f of the %0d ports of its bank; eligible ports are served round robin",
+                       what, q, voqs[q], bank, counts[q], mean, bank_ports[bank]));
+    end
+  endfunction
+
+  task automatic test_starve();
+    int voqs[PORTS];
+    int order[PORTS];
+    int other;
+    int swap;
+    longint counts[PORTS];
+    longint total;
+
+    power_on();
+
+    // every port in bank 5
+    foreach (voqs[q]) voqs[q] = voq_id(q, 5, (q + 24) % SOURCES);
+    start_ports(voqs);
+    count_window(20000, counts, total);
+    check_fair_share("class 5, sources shifted by 24", counts, voqs);
+
+    // statuses at random gaps while the scheduler runs
+    core_reset_and_wait();
+    foreach (voqs[q]) begin
+      voqs[q] = voq_id(q, 5, q);
+      order[q] = q;
+    end
+    for (int i = PORTS - 1; i > 0; i--) begin
+      other = $urandom_range(i);
+      swap = order[i];
+      order[i] = order[other];
+      order[other] = swap;
+    end
+    foreach (order[i]) begin
+      queue_status(voqs[order[i]], STATUS_NORMAL);
+      queue_idle($urandom_range(200));
+    end
+    wait (send_queue.size() == 0);
+    fab_cycles(200);
+    count_window(10000, counts, total);
+    check_fair_share("class 5, statuses at random gaps", counts, voqs);
+
+    // twelve ports in bank 0, ports 6, 12, 13 and 14 alone in banks 1 to 4
+    core_reset_and_wait();
+    foreach (voqs[q]) voqs[q] = voq_id(q, 0, q);
+    voqs[6] = voq_id(6, 0, 7);
+    voqs[12] = voq_id(12, 0, 6);
+    voqs[13] = voq_id(13, 0, 6);
+    voqs[14] = voq_id(14, 0, 2);
+    start_ports(voqs);
+    count_window(6000, counts, total);
+    check_fair_share("class 0, twelve ports in bank 0", counts, voqs);
   endtask
