@@ -33,15 +33,17 @@ unset_reset_exceptions
 read_sdc constraints/shift.sdc
 set shift_hold_slack [worst_slack min]
 read_func_sdc
+set slew_violations [sta::max_slew_violation_count]
 set drc_markers 0
 if {[file exists $report_dir/6_route_drc.rpt]} {
     set drc_markers [regexp -all -line {^violation type} [exec cat $report_dir/6_route_drc.rpt]]
 }
-puts [format "eco: setup %.1f ps, hold %.1f ps, scan hold %.1f ps, shift hold %.1f ps, %d DRC markers" \
-    $setup_slack $hold_slack $scan_hold_slack $shift_hold_slack $drc_markers]
+puts [format "eco: setup %.1f ps, hold %.1f ps, scan hold %.1f ps, shift hold %.1f ps, %d slew violations, %d DRC markers" \
+    $setup_slack $hold_slack $scan_hold_slack $shift_hold_slack $slew_violations $drc_markers]
 
 # With nothing to repair, the routed database passes on unchanged
-if {![info exists ::env(ECO_TCL)] && $setup_slack >= 0 && $hold_slack >= 0 && $scan_hold_slack >= 0 && $shift_hold_slack >= 0} {
+if {![info exists ::env(ECO_TCL)] && $setup_slack >= 0 && $hold_slack >= 0 && $scan_hold_slack >= 0 && $shift_hold_slack >= 0
+    && $slew_violations == 0} {
     write_db $build_dir/6_eco.odb
     exit
 }
@@ -62,6 +64,11 @@ global_route -start_incremental
 if {[info exists ::env(ECO_TCL)]} {
     source $::env(ECO_TCL)
 } else {
+    # A routed wire can slow an edge past the FF library's 320 ps limit where the placement
+    # estimate did not, on a long net with many loads
+    if {$slew_violations > 0} {
+        repair_design -slew_margin 5
+    }
     repair_timing -setup -repair_tns 100
     repair_timing -hold -hold_margin $eco_hold_margin
     read_flow_sdc

@@ -35,8 +35,8 @@ for file in "${files[@]}"; do
   sed -f scripts/xcheck_icarus.sed "$file" > "$out/rtl/$(basename "$file")" || fail "cannot copy $file"
 done
 grep -l -e "assert property" -e "|->" -e "|=>" "$out"/rtl/*.sv && fail "assertions left in the RTL copy"
-[ "$(grep -c 'result_q\[result_slot\] <= {' "$out/rtl/fvs_bank.sv")" -eq 1 ] \
-  && ! grep -q 'result_q\[result_slot\]\.' "$out/rtl/fvs_bank.sv" || fail "the fvs_bank edit no longer applies"
+[ "$(grep -c 'result_q\[result_tail\] <= {' "$out/rtl/fvs_bank.sv")" -eq 1 ] \
+  && ! grep -q 'result_q\[result_tail\]\.' "$out/rtl/fvs_bank.sv" || fail "the fvs_bank edit no longer applies"
 [ "$(grep -c "state_t'(" "$out/rtl/fvs_config.sv")" -eq 2 ] || fail "the fvs_config edit no longer applies"
 
 # Bad case: a further edit that must change the copy
