@@ -24,7 +24,7 @@ CLOCK_INPUTS     = $(SETUP) flow/clock.tcl flow/trunk_cells.tcl constraints/func
 GROUTE_INPUTS    = $(SETUP) flow/global_route.tcl constraints/func.sdc $(BUILD_DIR)/5_clock.odb
 ROUTE_INPUTS     = $(SETUP) flow/route.tcl flow/trunk_cells.tcl flow/trunk_walls.tcl flow/trunk_stacks.tcl \
                    flow/trunk_stacks_route.tcl constraints/func.sdc $(BUILD_DIR)/6_global_route.odb
-ECO_INPUTS       = $(SETUP) flow/eco.tcl flow/trunk_cells.tcl flow/trunk_walls.tcl flow/trunk_stacks.tcl constraints/func.sdc $(BUILD_DIR)/6_route.odb
+ECO_INPUTS       = $(SETUP) flow/eco.tcl flow/clock_trace.tcl flow/trunk_cells.tcl flow/trunk_walls.tcl flow/trunk_stacks.tcl constraints/func.sdc $(BUILD_DIR)/6_route.odb
 FINISH_INPUTS    = $(SETUP) flow/finish.tcl constraints/func.sdc $(BUILD_DIR)/6_eco.odb
 
 .PHONY: synth floorplan pdn place clock global-route route eco finish gds ci-flow check-floorplan \
@@ -133,7 +133,7 @@ clean-flow:
 
 # Function checks and unit tests
 .PHONY: ci ci-function unit
-ci: unit xcheck xcheck-bad ci-function ci-flow scan-shift scan-shift-bad
+ci: unit xcheck xcheck-bad ci-function bench-depths ci-flow scan-shift scan-shift-bad
 
 unit:
 	SEEDS=1 tests/unit/run.sh

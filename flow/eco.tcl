@@ -14,6 +14,42 @@ set_flow_dont_use
 set_parasitics
 set block [ord::get_db_block]
 
+# Macro leads on the routed wires. A macro clock pin must see the clock 30 to 100 ps ahead of
+# the mean arrival at the registers that drive its inputs (specification, Macro taps), and
+# routing can move the registers' arrival by 20 ps. A lead under 35 ps gets the SLVT flavour of
+# the pin's own clock buffer, which keeps its footprint and its wires.
+set lead_floor 35.0
+source flow/clock_trace.tcl
+set domain_registers [dict create]
+foreach domain {clk_core clk_fab} {
+    foreach pin [all_registers -clock $domain -clock_pins] { dict set domain_registers $domain [get_full_name $pin] 1 }
+}
+set lead_swaps 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk} || [$iterm getNet] eq "NULL"} continue
+        set driver ""
+        foreach candidate [[$iterm getNet] getITerms] { if {[$candidate isOutputSignal]} { set driver [$candidate getInst] } }
+        if {$driver eq "" || [[$driver getMaster] getName] ne "BUFx4f_ASAP7_75t_L"} continue
+        set macro_pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set domain [clock_port_above $iterm]
+        if {$domain ni {clk_core clk_fab}} continue
+        set inputs [get_pins -quiet [$inst getName]/* -filter "direction == input"]
+        set launch {}
+        foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+            if {[dict exists $domain_registers $domain [get_full_name $start]]} { lappend launch [get_property $start arrival_max_rise] }
+        }
+        if {[llength $launch] == 0} continue
+        set lead [expr {[tcl::mathop::+ {*}$launch] / [llength $launch] - [get_property $macro_pin arrival_max_rise]}]
+        if {$lead < $lead_floor} {
+            $driver swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+            incr lead_swaps
+            puts [format "eco: %s lead %.1f ps, its clock buffer %s to SLVT" [get_full_name $macro_pin] $lead [$driver getName]]
+        }
+    }
+}
+
 # Violations left by routing: setup at the slow corner, hold at either corner, DRC markers
 proc worst_slack {side} {
     set worst 1e9

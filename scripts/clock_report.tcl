@@ -57,22 +57,7 @@ foreach clock_port {clk_core clk_fab} {
 
 # Macro clock pins by the clock port above them. The register lists miss the write clocks of
 # the register files, whose models time writes by checks only.
-proc clock_port_above {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
-        set driver ""
-        foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
-        if {$driver eq ""} {
-            foreach bterm [$net getBTerms] { return [$bterm getName] }
-            return ""
-        }
-        set input [[$driver getInst] findITerm A]
-        if {$input eq "NULL"} { set input [[$driver getInst] findITerm CLK] }
-        if {$input eq "NULL"} { return "" }
-        set net [$input getNet]
-    }
-    return ""
-}
+source flow/clock_trace.tcl
 set macro_pins [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
