@@ -404,10 +404,14 @@
     random_status_min = STATUS_EMPTY;
     random_status_max = STATUS_SLOW;
     random_on = 1;
-    // the packet goes in while the sender is already held, up to six tries
+    // The packet goes in at a later point of a stat_ready high window at each try, up to six
+    // tries, because the FIFO drains in bursts and a packet sent at the start of a window fits
+    // into it.
     stalls_before = packet_word_stalls;
     for (int attempt = 0; attempt < 6 && packet_word_stalls == stalls_before; attempt++) begin
       while (stat_ready !== 1'b0) @(posedge clk_fab);
+      while (stat_ready !== 1'b1) @(posedge clk_fab);
+      fab_cycles(3 * attempt);
       push_front_packet('{command_word(OP_WRITE, REG_WRR + 9, 32'h0055_5555 + attempt),
                           command_word(OP_READ, REG_WRR + 9, 0), command_word(OP_READ, REG_ID, canary_data(6)),
                           command_word(OP_READ, REG_CONTROL, canary_data(7)), command_word(OP_READ, REG_WRR + 9, 0),
@@ -578,7 +582,7 @@
   endtask
 
   // ------------------------------------------------------------------
-  // WRR turns and source pointers of every port while picks end early
+  // WRR turns and source pointers of every port while picks wait for a full bank
 
   localparam int PRESSURE_BANK = 6;
 
@@ -590,7 +594,7 @@
     int ports[$];
     logic [31:0] counts_before[$];
     logic [31:0] counts_after[$];
-    longint early_picks;
+    real bank_capacity;
 
     power_on();
     for (int p = 0; p < PORTS; p++) begin
@@ -600,9 +604,9 @@
     end
     start_still_phase(settings, ports, wrr_values);
 
-    // Empty statuses resent to empty VOQs of one bank fill its queue, so that picks to it end
-    // early and give their WRR turn back. They change no state of a tracked port. A pick that
-    // ends early counts in PICK_CNT and not in RMW_CNT.
+    // Empty statuses resent to empty VOQs of one bank take nearly all of its read-modify-writes,
+    // and status requests go ahead of picks, so picks to that bank wait at the crossbar. They
+    // change no state of a tracked port. The starvation watch is off while the bank is flooded.
     random_pool.delete();
     for (int v = 0; v < VOQS; v++)
       if (bank_of(v) == PRESSURE_BANK && voq_status[v] == STATUS_EMPTY && !(voq_port(v) == 15 && voq_class(v) == 1))
@@ -610,19 +614,18 @@
     random_status_min = STATUS_EMPTY;
     random_status_max = STATUS_EMPTY;
     idle_percent = 30;
-    read_registers('{REG_PICK_CNT, REG_RMW_CNT, REG_STATUS_CNT}, counts_before);
+    read_registers('{REG_STATUS_CNT}, counts_before);
     starve_watch_on = 0;
     random_on = 1;
     fab_cycles(3000);
     random_on = 0;
-    read_registers('{REG_PICK_CNT, REG_RMW_CNT, REG_STATUS_CNT}, counts_after);
+    read_registers('{REG_STATUS_CNT}, counts_after);
     starve_watch_on = 1;
-    early_picks = longint'(counts_after[0] - counts_before[0]) - longint'(counts_after[1] - counts_before[1])
-                  + longint'(counts_after[2] - counts_before[2]);
-    $display("turns: %0d picks ended early under load on bank %0d", early_picks, PRESSURE_BANK);
-    if ($isunknown({counts_before[0], counts_before[1], counts_before[2], counts_after[0], counts_after[1],
-                    counts_after[2]}) || early_picks < 100)
-      fail("bank pressure did not build: too few picks ended early");
+    bank_capacity = 3000.0 * FAB_PERIOD_NS / core_period_ns / 2.0;
+    $display("turns: %0d statuses into bank %0d, %0.0f read-modify-writes of capacity", counts_after[0] - counts_before[0],
+             PRESSURE_BANK, bank_capacity);
+    if ($isunknown({counts_before[0], counts_after[0]}) || real'(counts_after[0] - counts_before[0]) < 0.9 * bank_capacity)
+      fail("bank pressure did not build: statuses took under 90% of the bank's read-modify-writes");
     run_tracked(20, 10000.0);
 
     // class 6 goes ahead of the same WRR classes
