@@ -27,9 +27,14 @@ Serious findings
        other side has stopped, cleared and acknowledged. The minimum reset length covers the
        round trip.
      - Testbench runs ``reset_core``, ``reset_fab``, ``reset_both`` and ``reset_phase`` (each reset
-       alone in mid-traffic, at the minimum length, together and at each release phase), which
-       pass in every whole sign-off (release 1.1, run R13: bench 14 of 14; release 1.0, runs R5 and
-       R6: 14 of 14), and the crossing unit test.
+       alone in mid-traffic, at the minimum length, together and at each release phase) at the
+       seeds that ``design.json`` names (``reset_core`` and ``reset_both`` 1 to 3, ``reset_fab``
+       1, 21, 53, 90, 98 and 113, ``reset_phase`` 1, 2, 25, 100, 116 and 140), which pass in the
+       sign-off of release 1.3 (run R17s: ``bench`` 16 of 16), and sweeps of ``reset_fab`` over seeds 1 to
+       300, ``reset_phase`` over 1 to 1,000 and ``reset_core`` and ``reset_both`` over 1 to 100 at
+       depth 8, in which none failed. Before the bench booked a fabric reset's losses from the
+       cycle in which ``stat_ready`` must be low, ``reset_fab`` failed at 6 and ``reset_phase`` at 4
+       of seeds 1 to 200 (run V1). The crossing unit test covers the handshake as well.
    * - DR-2
      - A row holds one source, whose empty status clears its bit. The scheduler reads the zero
        row, a new source's set lands, and the zero-detect then clears the row-active flag. The
@@ -82,24 +87,24 @@ Serious findings
      - medium
      - Rotate and find-first-set share stage 4, and the bank read gets two stages.
      - RTL assertion of at most 9 cycles from pick to credit FIFO write without conflicts
-       (``make assertions-bad`` lowers the bound to 8 and sees it fire in run ``workload``), and setup at SS in sign-off (release 1.1, run R13:
-       +13.7 ps on the routed block; release 1.0, runs R5 and R6: +22.8 ps).
+       (``make assertions-bad`` lowers the bound to 8 and sees it fire in run ``workload``), and setup at SS in sign-off (release 1.3, run R17:
+       +16.5 ps on the routed block; release 1.1, run R13: +13.7 ps).
    * - DR-8
      - Every flop grows from 0.2916 to 0.3645 um2 after the scan swap, so 9,000 flops add 656 um2
        and push 52% to about 54%.
      - medium
      - The outline is sized from the area after the swap, with the hold buffers counted in.
-     - Floorplan check of the utilization after the swap (run R13: 51.7% of the L, in the frozen
-       outline).
+     - Floorplan check of the utilization after the swap (release 1.1, run R13: 51.7% of the L;
+       release 1.3, run R17: 54.0%, since its RTL adds cells to the frozen outline).
    * - DR-9
      - Flop clock-to-output of about 44 ps against a macro hold of 55 ps plus 8 ps of
        uncertainty. About 880 macro input pins need two or more buffers each.
      - medium
      - Macro clock pins on a tap about 40 ps early, and room in the area budget for two hold
        buffers a macro input.
-     - FF hold after the clock tree, with the hold-buffer count in the run record (run R13: 3,192
-       hold buffers at the tree and 225 at global route, FF hold slack +2.6 ps in sign-off;
-       release 1.0, run R5: 3,229 and 198, met by 3.3 ps).
+     - FF hold after the clock tree, with the hold-buffer count in the run record (release 1.3,
+       run R17: 3,705 hold buffers at the tree, 286 at global route and 68 in the ECO stage, FF
+       hold slack +1.7 ps in sign-off; release 1.1, run R13: 3,192 and 225, +2.6 ps).
    * - DR-10
      - The gaps between reserved tracks (0.224 um on M7, 0.288 um on M6) admit only minimum-width
        straps. At an assumed pitch the bitmap's M7 segments alone drop 10 of 14 mV.
@@ -108,10 +113,9 @@ Serious findings
        over the macros.
      - Static IR drop with the stated macro powers, and the rule report showing no strap on a
        reserved track. Run R1 had single straps and dropped 4.6% and 4.9%. With bundles of
-       minimum-width wires under the M8 and M9 straps, the routed block of release 1.1 (run R13)
-       drops 1.10% on VDD and 0.97% on VSS (an estimate, since the macros draw only their
-       stated powers; release 1.0, runs R5 and R6: 1.13% and 1.00%), and no strap lies on a
-       reserved track.
+       minimum-width wires under the M8 and M9 straps, the routed block of release 1.3 (run R17)
+       drops 1.18% on VDD and 0.88% on VSS (an estimate, since the macros draw only their stated powers; release 1.1,
+       run R13: 1.10% and 0.97%), and no strap lies on a reserved track.
 
 Second review
 -------------

@@ -152,10 +152,10 @@ from its own grid, by M9 straps over them or by vias from above, along their len
 their ends, because M9 is thin.
 
 The static drop limit is 2% of the supply on each rail, for the block fed at its M9 pins, with the
-macro powers of the Fosston-VCS specification, section Power grid. The sign-off of release 1.1 (run
-R13, ``ir`` check, 79.0 mW on the bench workload) gives 1.10% on VDD (7.7 mV) and 0.97% on VSS (6.8
-mV), so the block takes a little over half of the 2% and leaves 0.90% of the supply to the chip's
-grid down to the block's M9 pins (release 1.0, run R5: 1.13% and 1.00%). The figure rests on the
+macro powers of the Fosston-VCS specification, section Power grid. The sign-off command's ``ir`` check on
+release 1.3 (run R17, on the bench workload) gives 1.18% on VDD (8.3 mV) and 0.88% on VSS (6.2 mV),
+so the block takes a little over half of the 2% and leaves 0.82% of the supply to the chip's grid
+down to the block's M9 pins (release 1.1, run R13: 1.10% and 0.97%). The figure rests on the
 typical-only macro models and is an estimate.
 
 Reserved tracks
@@ -184,8 +184,8 @@ Scan and test
 
 The block has eight scan chains of SDFH flops. Chain 0 runs on ``clk_fab`` from ``scan_in[0]`` to
 ``scan_out[0]``, and chains 1 to 7 run on ``clk_core`` from ``scan_in[1:7]`` to ``scan_out[1:7]``.
-In the routed block of release 1.1 (run R13) chain 0 holds 314 flops and each ``clk_core`` chain
-1,083 or 1,084, and the scan shift simulation passes on all eight. The scan report of each build
+In the routed block of release 1.3 (run R17) chain 0 holds 314 flops and each ``clk_core`` chain
+1,148 or 1,149, and the scan shift simulation passes on all eight. The scan report of each build
 gives the figures. SDFHx1 has only an inverted output, so each chain inverts at every flop, and a
 pattern comes out inverted or not by the parity of the chain's length. Chains never mix the two
 clocks, so they need no lockup latches.
@@ -251,36 +251,30 @@ slow corner's clock-to-output, which hides hold misses at the chip.
 M5, on a model whose ``stat_valid`` setup arcs are 25 ps short (as a driver on the clock pin
 makes them), and on views that are not there.
 
-On the routed block of run R5 the LEF read back with no difference (158 pins, 1,360 reserved tracks)
-and the SS model with every one of its 368 port checks within 1 ps (the worst 0.32 ps); on the block
-of release 1.1 (run R13), the same with a worst difference of 0.32 ps. The LEF and the SS and FF
-models under ``views/`` were written by run R11 and rebuilt equal by the release run R13 (the
-sign-off command's ``rebuilt`` check); against release 1.0's views the LEF is unchanged, and the
-models differ on the clock pins' timing and the trunk's wire. Every whole sign-off run holds the
+On the routed block of release 1.3 (run R17) the LEF read back with no difference (158 pins, 1,360
+reserved tracks) and the SS model with every one of its 368 port checks within 1 ps (the worst
+0.35 ps). The LEF and the SS and FF models under ``views/`` were written by run R17 and held equal
+to its rebuild by the sign-off command's ``rebuilt`` check. Against release 1.1's views the LEF is
+unchanged, and the models differ in their arcs' timing. Every whole sign-off run holds the
 committed views equal to the ones that it rebuilds.
 
-Release 1.1 is commit 9680ac9, and it is signed off. Its release run R13, ``make signoff
-SIGNOFF_FLAGS=--release`` of a clean checkout from an empty build folder, gave SIGNOFF PASS from
-the sign-off command under its release bars, with the ``record`` check holding it to the
-committed figures and ``rebuilt`` holding the committed views, and every project check passed,
-the rule report with no clock trunk segment below M6. Where these notes give a run's figure,
-they name the run; release 1.1's come from run R13. Against release 1.0: setup +13.7 ps (+22.8 ps),
-hold +2.6 ps at FF (+3.3 ps), core skew 60.9 ps (55.4 ps) and insertion delay 306.5 ps (290.7
-ps).
+Release 1.3 is commit dee9e04. Run R17 built it from a clean checkout to GDS and views with
+``make``, and the project's checks of ``make signoff`` passed on it but for the clock report, whose
+80 ps skew target the core clock misses over every sink (154.4 ps at SS, 63.5 ps over registers).
+The sign-off command's run on that build (R17s) passed 28 checks and failed ``rtl``
+beside ``gatesim``, a fault of the command seen before on release 1.2, so release 1.3 is not signed
+off. Where these notes give a run's figure, they name the run; release 1.3's come from
+run R17. Against release 1.1 (run R13) the block keeps its outline,
+pins, pin order, clocks, budgets and supply, and it adds the ``PORT_STOP`` register (interface
+specification, sections Registers and Port stop), a credit rate of one credit every two core cycles
+when every pick meets in one bank, and the waiting of a pick whose bank is full. Setup at SS is +16.5 ps (release 1.1: +13.7 ps),
+hold at FF +1.7 ps (+2.6 ps), insertion delay 315.0 ps (306.5 ps), and the core registers span
+63.5 ps (60.9 ps).
 
-Release 1.0 is commit 3b1c87b, and it is not signed off. Its release run R6 gave SIGNOFF PASS
-from the sign-off command, but the project's rule report fails on its 1,103 clock trunk segments
-below M6 (see the known limits), and the block counts as signed off only when that report passes
-as well. Release 1.0 stays buildable from commit 3b1c87b with ``make signoff``.
-
-Release 1.2 adds the ``PORT_STOP`` register (interface specification, sections Registers and
-Port stop) as a functional ECO on release 1.1's final database. The block's outline, pins, pin
-order, clocks, budgets and supply are unchanged, and every cell of release 1.1 stays where it
-is. The ECO adds 16 scan flops to the core chains, which then hold 1,085 or 1,086 flops. Its LEF
-and timing models are under ``views/port_stop/`` (written by run K3, held equal by run K4's
-``rebuilt``). On the ECO level the core setup slack at SS is +3.4 ps (run K4) against +13.7 ps,
-on the pacer's ready path through the stop term, and hold is unchanged. Release 1.2 is not
-signed off until a whole ``make signoff`` of its commit passes.
+Release 1.2 (commit a0682bc) added ``PORT_STOP`` as a functional ECO on release 1.1's final database
+and is not signed off. Release 1.1 (commit 9680ac9) is signed off by its release run R13. Release
+1.0 (commit 3b1c87b) is not signed off, because the project's rule report fails on its 1,103 clock
+trunk segments below M6. Each stays buildable from its commit with ``make signoff``.
 
 Known limits
 ------------
@@ -303,9 +297,9 @@ Known limits
   most of them via stacks that bend within about 0.5 um of a trunk pin; the rule report fails on
   them. They lie on the block's own trunk nets, away from the reserved tracks, which are clear.
   The stacked trunk of release 1.1 (``TRUNK_SCHEME=2``, the default from commit 9680ac9) routes
-  each trunk pin straight up to M6 and the trunk on M6 and M7 only, and leaves none (runs R11
-  and R13).
-* Hold in the block is met with +2.6 ps of slack at FF (run R13; +3.3 ps in release 1.0), so
+  each trunk pin straight up to M6 and the trunk on M6 and M7 only, and leaves none (runs R11,
+  R13 and, in release 1.3, R17).
+* Hold in the block is met with +1.7 ps of slack at FF (run R17; +2.6 ps in release 1.1), so
   a chip-level analysis that reads hold inside the block a few ps worse can show misses there.
 
 Pin table

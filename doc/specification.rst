@@ -554,49 +554,58 @@ Verification
 ------------
 
 The reference model (``model/fvs_model.sv``) and the self-checking testbench (``tb/fvs_tb.sv``)
-follow the interface specification. The bench has ten runs, and ``signoff`` runs them on the RTL,
-on the synthesized netlist and on the final netlist. Together they take about 6 s.
+follow the interface specification. ``signoff`` runs the bench on the RTL, on the synthesized
+netlist and on the final netlist, in the twelve runs that ``design.json`` lists. A run can chain
+tests (``+test=config:schedule:turns``) and seeds (``+seed=21:1:90``), and every random draw of the
+bench follows ``+seed``, so each run repeats exactly. Only the first seed of a chain gives the
+stimulus of a run of its own at that seed, because the later ones start at another phase between
+the two clocks. The twelve runs take about 17 s together.
 
 =============  ====================================================================================
-Run            What it checks
+Test           What it checks
 =============  ====================================================================================
 workload       link rate status traffic on uniformly random VOQs, the throughput figures, credit
                order against the model, and that no active VOQ is passed over while another source
-               of its class earns more than four credits
-config         configuration packets, bad and foreign packets, drops, counters, read responses
+               of its class earns more than four credits; a second run stops ports 0, 4, 5, 10 and
+               11 under load (``+port_stop=0c31``), its figures prefixed ``stopped_``
+config         configuration packets, bad and foreign packets, drops, counters, read responses, and
+               a packet held against ``stat_ready`` low
 schedule       strict priority, WRR and DRR order per port against the model
-turns          WRR turns of all 16 ports while picks to one bank end early, class 6 ahead of the
-               WRR classes, class 7 taking over and going empty
+turns          WRR turns of all 16 ports while picks wait for a bank flooded with status words,
+               class 6 ahead of the WRR classes, class 7 taking over and going empty
 paced          16 ports at port rate (390.6 M credits/s)
 hazard         row-active flag windows, forced bank slips and slot reservations
+port_stop      ``PORT_STOP`` reset value, read back in command order, a stop under load (at most
+               one more credit of a stopped port once the stop is read back), status still
+               reaching a stopped port, a stopped paced port's bucket and its resume, every port
+               stopped, ``CONTROL[0]`` = 0 with ports stopped, a stop and a resume in one packet,
+               writes in dropped packets, and the register across each reset
 reset_core,    each reset alone and both together in mid-traffic, at the minimum length, and an
-reset_fab,     access in the first cycle after each reset ends
-reset_both
-reset_phase    the resets at every cycle offset of a transfer between the clocks
+reset_fab,     access in the first cycle after each reset ends, at three seeds each (``reset_fab``
+reset_both     at six)
+reset_phase    the resets at every cycle offset of a transfer between the clocks, at six seeds
+wrr_lower      a WRR weight lowered below the picks a class has had in its turn, also while
+               ``CONTROL[0]`` is 0: at most one more pick of the class in a row (two with the pick
+               in flight)
+one_bank       16 ports whose VOQs all map to one bank: at least 450 M credits/s unpaced, and
+               24.42 M credits/s for each port paced at 1,778, at classes 0 and 5 and shifted sources
+starve         one bank loaded beyond its rate by 16 ports, at once and at random gaps, and twelve
+               ports in one bank with four elsewhere: every port gets at least half the mean
+               credits of the ports that share its bank
 =============  ====================================================================================
 
 Every run also checks that ``stat_ready`` stays low for the 256 clearing cycles after a core
-reset. The mutant check catches 30 of 30 mutants over all modules and 20 of 20 in control logic,
-and the runs together reach 99.1% of the RTL's lines and 98.7% of its branches. No survivor is
-left, so none needs a reason here. The lines not reached are the flush of the configuration
-buffer and a case default in ``fvs_config``.
-
-Release 1.2's bench is release 1.1's with two more runs, from the patch in ``eco/port_stop``:
-
-=======================  ============================================================================
-Run                      What it checks
-=======================  ============================================================================
-port_stop                reset value and read back in command order; a stop under load, after which
-                         each stopped port may send at most one credit once the stop has been read
-                         back, while the other ports keep their rates; status still reaching a
-                         stopped port's VOQs; a stopped paced port's bucket filling to two credits
-                         and the resume sending those two, then the rate; every port stopped;
-                         ``CONTROL[0]`` = 0 with ports stopped; a stop and a resume in one packet;
-                         writes in a bad-CRC and in foreign packets; ``rst_fab_n`` alone keeping the
-                         register and ``rst_core_n`` alone clearing it
-workload, ports stopped  the link-rate workload with ports 0, 4, 5, 10 and 11 stopped under load
-                         (``+port_stop=0c31``), its figures prefixed ``stopped_``
-=======================  ============================================================================
+reset, and that no port with work goes 512 core cycles without a credit while the other ports
+take 64 (16 ports at one credit every two cycles, with a margin of 16). The watch is off while a
+test floods one bank with status words, because status requests go ahead of picks. ``make
+bench-depths`` builds the bench at ``BANK_QUEUE_DEPTH`` 2 and runs ``wrr_lower``, ``one_bank`` and
+``starve`` there, and ``make bench-seeds`` sweeps one test over a range of seeds. In run R17s the runs reach 99.1% of
+the RTL's lines and 98.8% of its branches. The lines not reached are the flush of the configuration
+buffer and a case default in ``fvs_config``. The mutant check catches 29 of 30 mutants over all
+modules and 19 of 20 in control logic. Its survivors are the bank's result-room bound held true
+(no run fills a result queue while the merge serves other banks, which the bank's directed unit
+test does) and bank 4's forwarding flag from the modified row held at 0 (no run in the draw reads
+one row of that bank twice in a row). Both are weaknesses of the bench, not yet mended.
 
 A bank row's slot is written under an explicit compare of the slot number. Written as a variable
 part-select, Yosys turns it into a shift by a negative amount, and Verilator misreads the Verilog

@@ -41,6 +41,8 @@ K3    make eco-port-stop  ECO,       +11.9 / +49.0    0           +2.4 / +7.5   
       on R13's build      routed     (flow, SS)                   (flow, FF)
 K4    K3's build,         sign-off   +3.4 / +49.5     0           +2.6 / met     0         0      49,960     6,688 (sign-off)
       ECO level                      (func, SS)                   (func, FF)
+R17   f818ade RTL,        GDS,       +16.5 / +59.2    0           +1.7 / +9.4    0         0      55,078     7,298 (sign-off)
+      dee9e04 flow        sign-off   (func, SS)                   (func, FF)
 ====  ==================  =========  ===============  ==========  =============  ========  =====  =========  ===================
 
 Hold before the clock tree is shown for reference only, since it is repaired after the tree.
@@ -217,6 +219,20 @@ Q11   R16's databases      ``rtl``       ``--only rtl,gatesim`` on the ECO level
                                          R16, so the fail comes with ``gatesim`` in the same run
 V1    R16's bench build    bench         reset runs at seeds 1 to 200: ``reset_fab`` fails at 6 seeds,
                                          ``reset_phase`` at 4, ``reset_core`` and ``reset_both`` at none
+B2    aa0fd2e and f818ade  bench         ``wrr_lower``, ``one_bank`` and ``starve`` at depths 8 and 2:
+                                         each fails on release 1.2's RTL and passes on release 1.3's
+                                         (449.7 M credits/s on one bank, every port within one credit)
+V2    f8b4665 bench on     bench         reset runs after the booking mend: ``reset_fab`` at seeds 1 to
+      aa0fd2e's RTL                      300, ``reset_phase`` 1 to 1,000, ``reset_core`` and
+                                         ``reset_both`` 1 to 100, none failing
+R17   f818ade, clean       GDS,          build of release 1.3 from synthesis; ECO stage repairs slew and two
+                                         macro leads; project checks pass but the clock report (skew
+                                         154.4 ps over every sink); R17s (``--record``): 28 checks pass,
+                                         ``rtl`` fails beside ``gatesim``
+R17a  R17's build          ``rtl``       ``--only rtl -j 4``: passes 7 of 7 in 275 s on the files that
+                                         R17s failed
+      checkout, ECO        sign-off
+      stage of ec7931c
 ====  ===================  ============  ==============================================================
 
 Records
@@ -238,3 +254,5 @@ Records
 * `Release 1.2: the PORT_STOP ECO <k2_port_stop_eco.rst>`_ (runs R14, K1 to K4, B1, S14, R15,
   R16, E2 and Q1 to Q12)
 * `Bench seeds of the reset runs <v1_bench_seeds.rst>`_ (run V1)
+* `Release 1.3: scheduler repairs, seeded bench and the whole run R17 <r17_release_1_3.rst>`_
+  (runs B2, V2 and R17)
