@@ -181,8 +181,8 @@ packet is open, and a fabric reset discard the buffer. Data and end entries with
 are dropped, and such an end is counted only when its verdict is a framing error, which is how a
 one-word packet arrives.
 
-A configuration request takes its bank from a stage-5 pick of the same cycle, and that pick ends
-without a credit, as if the queue were full. Configuration reads write their row back unchanged,
+A configuration request takes its bank from a stage-5 pick of the same cycle, and that pick waits
+in the crossbar as it does for a full queue. Configuration reads write their row back unchanged,
 and every bank request counts once in ``RMW_CNT`` when it is written back. Picks that end at
 stage 5 cost no read-modify-write.
 
