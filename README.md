@@ -87,7 +87,7 @@ run record is `runs/r17_release_1_3.rst`.
 
 ## Open items
 
-The sign-off command takes one list of open items, `tb/pending`, which holds these rows:
+The sign-off command takes one list of open items, `signoff/pending`, which holds these rows:
 
 - The core clock spans 154.4 ps at SS over every clock sink against the 80 ps target (run R17,
   clock report), while its registers alone span 63.5 ps. The macro clock pins take their tap 30
