@@ -226,13 +226,13 @@ V2    f8b4665 bench on     bench         reset runs after the booking mend: ``re
       aa0fd2e's RTL                      300, ``reset_phase`` 1 to 1,000, ``reset_core`` and
                                          ``reset_both`` 1 to 100, none failing
 R17   f818ade, clean       GDS,          build of release 1.3 from synthesis; ECO stage repairs slew and two
-                                         macro leads; project checks pass but the clock report (skew
-                                         154.4 ps over every sink); R17s (``--record``): 28 checks pass,
+      checkout, ECO        sign-off      macro leads; project checks pass but the clock report (skew
+      stage of ec7931c                   154.4 ps over every sink); R17s (``--record``): 28 checks pass,
                                          ``rtl`` fails beside ``gatesim``
 R17a  R17's build          ``rtl``       ``--only rtl -j 4``: passes 7 of 7 in 275 s on the files that
                                          R17s failed
-      checkout, ECO        sign-off
-      stage of ec7931c
+S15   353eb32, clean       bench         ``tb/depth_sweep.sh`` on release 1.3's RTL: 625.0 M/s of status and
+      checkout                           623.1 M/s of credits at depth 2, 4 and 8 (37.3% bank use)
 ====  ===================  ============  ==============================================================
 
 Records

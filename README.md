@@ -76,6 +76,7 @@ run record is `runs/r17_release_1_3.rst`.
 | RTL against the final netlist | proved | **not shown**: failed in R17s beside `gatesim` (2,250 of 8,576 registers, one macro input); see Open items | sign-off `rtl` |
 | Outline | at most 30,852 um2 of box | 30,851 um2 (248.40 x 124.20 um) | sign-off `goals` |
 | Status throughput | 625 M/s | 625 M/s | bench `workload` |
+| Link rate at `BANK_QUEUE_DEPTH` 2, 4 and 8, uniformly random flows | 625 M/s | met at each depth: 625.0 M/s of status and 623.1 M/s of credits, 37.3% bank use, the same figures at all three | `tb/depth_sweep.sh`, run S15 |
 | Credit throughput | 450 M/s | 623.1 M/s on the workload (623.6 M/s with five ports stopped); 449.7 M/s with every port's VOQ in one bank, at depths 8 and 2 | bench `workload`, `one_bank` |
 | 16 ports paced at port rate | 390.6 M/s | 390.4 M/s; every port at least 24.38 M/s (24.42 M/s target, 0.5% window allowance) with all 16 in one bank | bench `paced`, `one_bank` |
 | Fair share of a busy bank | every port with work served (interface specification, Scheduling, Ports) | every port within one credit of the others in `starve`, at depths 8 and 2 | bench `starve` |
