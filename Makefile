@@ -197,6 +197,25 @@ scan-shift-bad:
 xcheck:
 	scripts/xcheck.sh $(DFT_DIR)/xcheck
 
+# Lockstep of the RTL and the netlist of a final database copy under the testbench. Like the
+# scan shift it reads what the flow left and never rebuilds it, and writes only under LOCKSTEP_DIR.
+LOCKSTEP_DIR ?= build/lockstep
+
+.PHONY: rtl-lockstep rtl-lockstep-bad
+rtl-lockstep:
+	scripts/rtl_lockstep.sh $(FINAL).odb $(LOCKSTEP_DIR)/rtl_lockstep
+
+# The lockstep must reject a netlist copy whose flow scheduler takes bit 5 of the bitmap row
+# inverted, in the workload run
+rtl-lockstep-bad:
+	mkdir -p $(LOCKSTEP_DIR)/tests
+	if LOCKSTEP_RUNS=1 scripts/rtl_lockstep.sh $(FINAL).odb $(LOCKSTEP_DIR)/tests/bitmap_bit tests/cases/lockstep_bitmap_bit.sed \
+	    > $(LOCKSTEP_DIR)/tests/bitmap_bit.log 2>&1; then echo "the lockstep passed an inverted bitmap bit"; exit 1; fi
+	grep -E "^FAIL run 1 .*: LOCKSTEP FAIL [0-9.]+ (stat_ready|crd_valid|crd_data) rtl=[0-9a-f]+ gates=[0-9a-f]+, " \
+	    $(LOCKSTEP_DIR)/tests/bitmap_bit.log
+	grep -x "LOCKSTEP FAIL: 1 of 1 runs failed" $(LOCKSTEP_DIR)/tests/bitmap_bit.log
+	@echo "the lockstep rejects an inverted bitmap bit as expected"
+
 # The check must reject an RTL copy whose credit FIFO read pointer has no reset
 xcheck-bad:
 	mkdir -p $(DFT_DIR)/tests
@@ -221,6 +240,8 @@ signoff: $(BUILD_DIR)/7_final.gds
 	$(MAKE) layout-checks || status=1; \
 	$(MAKE) layout-checks-bad || status=1; \
 	$(MAKE) scan-shift SCAN_ODB=$(FINAL).odb || status=1; \
+	$(MAKE) rtl-lockstep || status=1; \
+	$(MAKE) rtl-lockstep-bad || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) assertions-bad || status=1; \
 	exit $$status

@@ -152,7 +152,8 @@ def cell_model(cell, clock_to_q):
         if kind == "ff":
             edge = edge_of(group_attributes["clocked_on"], names)
             next_state = translate(group_attributes["next_state"], names)
-            body.append(f"  always @({edge}) {state} <= #{clock_to_q} {next_state};")
+            delay = f"#{clock_to_q} " if float(clock_to_q) else ""
+            body.append(f"  always @({edge}) {state} <= {delay}{next_state};")
         else:
             enable = translate(group_attributes["enable"], names)
             data = translate(group_attributes["data_in"], names)
@@ -233,7 +234,7 @@ def main():
     parser.add_argument("--liberty", nargs="*", default=[])
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--cells", nargs="*", help="only these masters")
-    parser.add_argument("--clock-to-q", default="0.01", help="flop delay in ns, keeps zero-delay clock trees race free")
+    parser.add_argument("--clock-to-q", default="0.01", help="flop delay in ns, keeps zero-delay clock trees race free; 0 leaves it out")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 

@@ -98,8 +98,8 @@ The sign-off command takes one list of open items, `tb/pending`, which holds the
   failed on 2,250 of 8,576 registers and one macro input. The same check gave two verdicts on the
   same files in release 1.2 (runs R16, Q8 to Q11), and in a first pass on release 1.3's build
   without `gatesim` it passed (117 of 26,277 compare points on random cycles). Run alone on R17's final build (R17a, `--only rtl -j 4`), it passed 7 of 7 in 275 s (117 of 26,277 compare points on random cycles), so the command gives two verdicts on the same files. The own
-  check that is to stand in for it, a comparison of the RTL with the final netlist outside the
-  command, is not written yet, so the RTL against the final netlist is not shown for release 1.3.
+  check that stands in for it, the lockstep of the RTL and the final netlist under the testbench
+  (`make rtl-lockstep`), passed on R17's database in all 12 runs with no difference.
 - An earlier `reset_phase` failure (a reset at one release phase left the tracked DRR order one
   step ahead of the model) has not been seen again in seeds 1 to 1,000 since the bench's booking of
   fabric reset losses was mended (run V2). Its cause is not found.
@@ -150,6 +150,33 @@ sign-off command writes the record of figures (`runs/signoff.csv`) only in a run
 (`signoff run signoff/fosston_vcs.toml --record`), and a release run (`SIGNOFF_FLAGS=--release`)
 then holds the block to it. After a whole run, `make views-commit` copies the built LEF and models
 into `views/`.
+
+The lockstep check (`make rtl-lockstep`, `scripts/rtl_lockstep.sh`) is the project's own check
+that the routed netlist behaves as the RTL, since the sign-off command's `rtl` verdict cannot be
+relied on (see Open items). It writes the netlist of a copy of `7_final.odb` with
+`scripts/scan_netlist.tcl`, models the cells from the kit's Liberty with `scripts/cell_models.py`
+and builds the netlist and a copy of the RTL side by side in Verilator, their tops renamed
+`fosston_vcs_gates` and `fosston_vcs_rtl`. In the testbench `tb/fvs_lockstep.sv` takes the place
+of `fosston_vcs`. It gives both copies the same inputs and passes the netlist's outputs on, so the
+testbench's own checks judge the netlist too. The outputs are compared at both edges of both
+clocks, from the points below. Verilator starts every variable at 0 and the netlist's flops hold
+QN, so a register without reset can start at opposite values in the two copies.
+
+| Output | Compared from |
+| --- | --- |
+| `stat_ready`, `crd_valid` | the first edge after both reset pins have been low and are high again with `stat_ready` high in either copy, which ends the reset handshake |
+| `crd_data` | the first edge with `crd_valid` high in either copy, because its flops have no reset and load only with a credit |
+| `scan_out` | not compared |
+
+The first difference prints `LOCKSTEP FAIL <time in ns> <port> rtl=<hex> gates=<hex>` and stops
+the run. The check passes only when every one of the 12 runs of `design.json` prints `BENCH PASS`
+with at least one compare and no difference. On R17's database the build took 25 minutes (one
+large C++ file, as for the testbench alone) and the 12 runs 3 minutes, four at a time, with
+8,024,580 compares and no difference. `make rtl-lockstep-bad` edits the netlist copy with
+`tests/cases/lockstep_bitmap_bit.sed`, which inverts the data input of bit 5 of the flow
+scheduler's bitmap row register, and the workload run must fail. On R17's database it fails at
+the first credit (`LOCKSTEP FAIL 535.984 crd_valid rtl=1 gates=0`). Both targets read the final
+database, so `make signoff` runs them and `make ci` does not.
 
 The clock trunk is routed by the stacked-trunk scheme (`TRUNK_SCHEME=2`, the default since
 release 1.1; `flow/trunk_stacks.tcl` and `flow/trunk_stacks_route.tcl`). `TRUNK_SCHEME=0` on
