@@ -42,7 +42,7 @@
                  "+test=reset_core:reset_both +seed=1:2:3",
                  "+test=reset_fab +seed=21:1:90", "+test=reset_fab +seed=53:98:113",
                  "+test=reset_phase +seed=25:116:1", "+test=reset_phase +seed=100:140:2",
-                 "+test=wrr_lower +seed=1", "+test=one_bank +seed=1", "+test=starve +seed=1"]
+                 "+test=wrr_lower:same_row +seed=1", "+test=one_bank:merge_load +seed=1", "+test=starve +seed=1"]
   },
   "spec": "doc/specification.rst",
   "model": "model/fvs_model.sv",

@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 depths=${DEPTHS:-2}
-tests=${TESTS:-wrr_lower one_bank starve}
+tests=${TESTS:-wrr_lower one_bank starve merge_load same_row}
 seed=${SEED:-1}
 out=build/tb/bench_depths
 

@@ -1356,6 +1356,8 @@ module fvs_tb;
       "wrr_lower": test_wrr_lower();
       "one_bank": test_one_bank();
       "starve": test_starve();
+      "merge_load": test_merge_load();
+      "same_row": test_same_row();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

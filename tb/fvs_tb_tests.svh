@@ -1800,3 +1800,147 @@
     count_window(6000, counts, total);
     check_fair_share("class 0, twelve ports in bank 0", counts, voqs);
   endtask
+
+  // ------------------------------------------------------------------
+  // Result merge under load
+
+  // Eight ports load one bank and the other eight spread over the other seven, all on slow VOQs
+  // of weight 0. A slow VOQ earns a credit every second pick, so the picks outrun the credit link
+  // and the scheduler starts one in nearly every cycle. The loaded bank then reads picks back to
+  // back while the merge serves the other banks, which fills its result queue. A result taken into
+  // a full queue would lose a credit and leave its port with a pick in flight for good.
+  localparam int MERGE_LOAD_CREDITS = 24;
+
+  task automatic test_merge_load();
+    voq_setting settings[$];
+    voq_setting setting;
+    logic [31:0] wrr_values[$];
+    int ports[$];
+    int bank;
+    int class_index;
+
+    power_on();
+    for (int loaded = 0; loaded < 8; loaded++) begin
+      if (loaded > 0) core_reset_and_wait();
+      settings.delete();
+      ports.delete();
+      wrr_values.delete();
+      // ports 8 to 14 take one other bank each, and port 15 shares port 8's
+      for (int p = 0; p < PORTS; p++) begin
+        bank = p < 8 ? loaded : (loaded + 1 + (p - 8) % 7) % 8;
+        class_index = $urandom_range(WRR_CLASSES - 1);
+        if (p == 15 && class_index == 1) class_index = 0;
+        setting = new();
+        setting.voq = voq_id(p, class_index, {3'($urandom), 3'(bank ^ class_index ^ p)});
+        setting.status = STATUS_SLOW;
+        setting.weight = 0;
+        settings.push_back(setting);
+        ports.push_back(p);
+        wrr_values.push_back(0);
+      end
+      start_still_phase(settings, ports, wrr_values);
+      run_tracked(MERGE_LOAD_CREDITS, 10000.0);
+      stop_tracking();
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Status bursts on one row
+
+  // Status words to the four VOQs of one bank row arrive faster than the bank's read-modify-writes,
+  // so the bank reads the row in consecutive cycles and takes it from the forwarding path. A bank
+  // that starts the burst reading every second cycle keeps that rhythm to the end, so the weight
+  // writes go in a packet just ahead of the burst. The update pipeline holds the burst while the
+  // packet executes and then sends it on one word a cycle.
+  //
+  // Within the burst a slot only moves between empty and a status of its own. The burst ends with
+  // one word to each slot carrying one of the other two statuses, so an update lost in the last
+  // reads leaves a status in FLOW that is not the last one sent.
+  localparam int ROW_BURST_WORDS = 64;
+
+  task automatic test_same_row();
+    int port;
+    int class_index;
+    int high;
+    int slot;
+    int other;
+    int swap;
+    int tag;
+    int voqs[4];
+    int burst_status[4];
+    int order[4];
+    int addresses[$];
+    logic [63:0] commands[$];
+    logic [31:0] values[$];
+    logic [15:0] expected;
+    voq_setting settings[$];
+    voq_setting setting;
+    int ports[$];
+    logic [31:0] wrr_values[$];
+
+    power_on();
+    set_control(0);
+    for (int bank = 0; bank < 8; bank++) begin
+      port = 2 * bank + $urandom_range(1);
+      class_index = $urandom_range(CLASSES - 1);
+      if (port == 15 && class_index == 1) class_index = 0;
+      high = $urandom_range(1);
+      addresses.delete();
+      commands.delete();
+
+      // the row and its weight writes
+      for (int s = 0; s < 4; s++) begin
+        voqs[s] = voq_id(port, class_index, {1'(high), 2'(s), 3'(bank ^ class_index ^ port)});
+        burst_status[s] = $urandom_range(STATUS_FAST, STATUS_SLOW);
+        order[s] = s;
+        addresses.push_back(REG_FLOW + voqs[s]);
+        commands.push_back(command_word(OP_WRITE, REG_FLOW + voqs[s], $urandom_range(15)));
+      end
+      commands.push_back(command_word(OP_READ, REG_FLOW + voqs[3], 0));
+      tag = queue_packet(commands);
+
+      // burst
+      repeat (ROW_BURST_WORDS) begin
+        slot = $urandom_range(3);
+        queue_status(voqs[slot], $urandom_range(1) ? burst_status[slot] : STATUS_EMPTY);
+      end
+
+      // closing words, in random slot order
+      for (int i = 3; i > 0; i--) begin
+        other = $urandom_range(i);
+        swap = order[i];
+        order[i] = order[other];
+        order[other] = swap;
+      end
+      foreach (order[i]) begin
+        slot = order[i];
+        other = burst_status[slot];
+        while (other == burst_status[slot]) other = $urandom_range(STATUS_FAST, STATUS_SLOW);
+        queue_status(voqs[slot], other);
+      end
+      wait_reads(tag);
+      wait (send_queue.size() == 0);
+      fab_cycles(50);
+
+      // FLOW against the last statuses sent
+      read_registers(addresses, values);
+      foreach (voqs[s]) begin
+        expected = {2'(voq_status[voqs[s]]), 4'(flow_weight[voqs[s]]), 10'd0};
+        if (values[s][15:0] !== expected)
+          fail($sformatf("same_row: FLOW of VOQ %04h (bank %0d) reads %04h after a status burst to its row, expected %04h",
+                         voqs[s], bank, values[s][15:0], expected));
+        setting = new();
+        setting.voq = voqs[s];
+        setting.status = voq_status[voqs[s]];
+        setting.weight = flow_weight[voqs[s]];
+        settings.push_back(setting);
+      end
+      ports.push_back(port);
+      wrr_values.push_back({8'h0, 24'($urandom)});
+    end
+
+    // the rows under picks
+    start_still_phase(settings, ports, wrr_values);
+    run_tracked(16, 10000.0);
+    stop_tracking();
+  endtask
