@@ -593,20 +593,27 @@ one_bank       16 ports whose VOQs all map to one bank: at least 450 M credits/s
 starve         one bank loaded beyond its rate by 16 ports, at once and at random gaps, and twelve
                ports in one bank with four elsewhere: every port gets at least half the mean
                credits of the ports that share its bank
+merge_load     eight ports on slow VOQs in one bank and eight in the other seven, for each bank in
+               turn: the loaded bank's result queue fills while the merge serves the others, and
+               every port keeps its credit order
+same_row       a burst of 68 status words to the four VOQs of one row, for each bank, released one
+               a cycle behind a packet so that the bank reads the row in consecutive cycles: FLOW
+               holds the last status sent to each VOQ, and the rows then give credits in order
 =============  ====================================================================================
 
 Every run also checks that ``stat_ready`` stays low for the 256 clearing cycles after a core
 reset, and that no port with work goes 512 core cycles without a credit while the other ports
 take 64 (16 ports at one credit every two cycles, with a margin of 16). The watch is off while a
 test floods one bank with status words, because status requests go ahead of picks. ``make
-bench-depths`` builds the bench at ``BANK_QUEUE_DEPTH`` 2 and runs ``wrr_lower``, ``one_bank`` and
-``starve`` there, and ``make bench-seeds`` sweeps one test over a range of seeds. In run R17s the runs reach 99.1% of
-the RTL's lines and 98.8% of its branches. The lines not reached are the flush of the configuration
-buffer and a case default in ``fvs_config``. The mutant check catches 29 of 30 mutants over all
-modules and 19 of 20 in control logic. Its survivors are the bank's result-room bound held true
-(no run fills a result queue while the merge serves other banks, which the bank's directed unit
-test does) and bank 4's forwarding flag from the modified row held at 0 (no run in the draw reads
-one row of that bank twice in a row). Both are weaknesses of the bench, not yet mended.
+bench-depths`` builds the bench at ``BANK_QUEUE_DEPTH`` 2 and runs ``wrr_lower``, ``one_bank``,
+``starve``, ``merge_load`` and ``same_row`` there, and ``make bench-seeds`` sweeps one test over a
+range of seeds. In run R17s the runs reach 99.1% of the RTL's lines and 98.8% of its branches. The
+lines not reached are the flush of the configuration buffer and a case default in ``fvs_config``.
+The mutant check of run R17s caught 29 of 30 mutants over all modules and 19 of 20 in control
+logic. Its two survivors, the bank's result-room bound held true in bank 1 and bank 4's forwarding
+flag from the modified row held at 0, fail ``merge_load`` and ``same_row`` respectively on a copy of
+the RTL with the change made by hand. They fail at the block's ports with the RTL assertions off,
+which is how the mutant check runs the bench.
 
 A bank row's slot is written under an explicit compare of the slot number. Written as a variable
 part-select, Yosys turns it into a shift by a negative amount, and Verilator misreads the Verilog
