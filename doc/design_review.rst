@@ -30,7 +30,7 @@ Serious findings
        alone in mid-traffic, at the minimum length, together and at each release phase) at the
        seeds that ``design.json`` names (``reset_core`` and ``reset_both`` 1 to 3, ``reset_fab``
        1, 21, 53, 90, 98 and 113, ``reset_phase`` 1, 2, 25, 100, 116 and 140), which pass in the
-       sign-off of release 1.3 (run R17s: ``bench`` 16 of 16), and sweeps of ``reset_fab`` over seeds 1 to
+       sign-off of release 1.3 (runs R17s and R17f: ``bench`` 16 of 16), and sweeps of ``reset_fab`` over seeds 1 to
        300, ``reset_phase`` over 1 to 1,000 and ``reset_core`` and ``reset_both`` over 1 to 100 at
        depth 8, in which none failed. Before the bench booked a fabric reset's losses from the
        cycle in which ``stat_ready`` must be low, ``reset_fab`` failed at 6 and ``reset_phase`` at 4
@@ -137,8 +137,10 @@ Second review
      - A result-producing read issues only when the queued results plus those in flight leave a
        free entry. Configuration reads follow the same rule.
      - Directed bank unit test (picks held behind two status writes), which fails on a copy
-       whose issue rule ignores results in flight, and an RTL assertion that no result reaches a
-       full result queue.
+       whose issue rule ignores results in flight, an RTL assertion that no result reaches a
+       full result queue, and testbench run ``merge_load`` (each bank's result queue filled while
+       the merge serves the other banks), which fails at the ports on a copy whose bank 1 issues
+       without the bound.
    * - R2-2
      - One bank reads row A (a status write), row B and row A again (a pick) in cycles 0, 1 and
        2. In cycle 4 the loop register and the pending write both hold B, and A's new value

@@ -261,9 +261,10 @@ committed views equal to the ones that it rebuilds.
 Release 1.3 is commit dee9e04. Run R17 built it from a clean checkout to GDS and views with
 ``make``, and the project's checks of ``make signoff`` passed on it but for the clock report, whose
 80 ps skew target the core clock misses over every sink (154.4 ps at SS, 63.5 ps over registers).
-The sign-off command's run on that build (R17s) passed 28 checks and failed ``rtl``
-beside ``gatesim``, a fault of the command seen before on release 1.2, so release 1.3 is not signed
-off. Where these notes give a run's figure, they name the run; release 1.3's come from
+The sign-off command's whole runs on that build (R17s, R17r and R17f) failed ``rtl``,
+which passes on the same files when run alone, a fault of the command seen before on release 1.2.
+The project's lockstep of the RTL and the final netlist under the testbench stands in for it and
+passed (run R17f). With the skew miss and that fault open, release 1.3 is not signed off. Where these notes give a run's figure, they name the run; release 1.3's come from
 run R17. Against release 1.1 (run R13) the block keeps its outline,
 pins, pin order, clocks, budgets and supply, and it adds the ``PORT_STOP`` register (interface
 specification, sections Registers and Port stop), a credit rate of one credit every two core cycles

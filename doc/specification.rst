@@ -607,13 +607,12 @@ take 64 (16 ports at one credit every two cycles, with a margin of 16). The watc
 test floods one bank with status words, because status requests go ahead of picks. ``make
 bench-depths`` builds the bench at ``BANK_QUEUE_DEPTH`` 2 and runs ``wrr_lower``, ``one_bank``,
 ``starve``, ``merge_load`` and ``same_row`` there, and ``make bench-seeds`` sweeps one test over a
-range of seeds. In run R17s the runs reach 99.1% of the RTL's lines and 98.8% of its branches. The
+range of seeds. In run R17f the runs reach 99.1% of the RTL's lines and 98.8% of its branches. The
 lines not reached are the flush of the configuration buffer and a case default in ``fvs_config``.
-The mutant check of run R17s caught 29 of 30 mutants over all modules and 19 of 20 in control
-logic. Its two survivors, the bank's result-room bound held true in bank 1 and bank 4's forwarding
-flag from the modified row held at 0, fail ``merge_load`` and ``same_row`` respectively on a copy of
-the RTL with the change made by hand. They fail at the block's ports with the RTL assertions off,
-which is how the mutant check runs the bench.
+The mutant check runs the bench with the RTL assertions off, so a mutant is caught only at the
+block's ports. In run R17f it catches 30 of 30 mutants over all modules and 20 of 20 in control
+logic. ``merge_load`` and ``same_row`` catch the two that survived before them, bank 1's
+result-room bound held true and bank 4's forwarding flag from the modified row held at 0.
 
 A bank row's slot is written under an explicit compare of the slot number. Written as a variable
 part-select, Yosys turns it into a shift by a negative amount, and Verilator misreads the Verilog

@@ -233,6 +233,18 @@ R17a  R17's build          ``rtl``       ``--only rtl -j 4``: passes 7 of 7 in 2
                                          R17s failed
 S15   353eb32, clean       bench         ``tb/depth_sweep.sh`` on release 1.3's RTL: 625.0 M/s of status and
       checkout                           623.1 M/s of credits at depth 2, 4 and 8 (37.3% bank use)
+R17r  R17's build,         sign-off      release run (``--release -j 8``): 29 checks pass, ``record`` 24 of
+      353eb32                            24; ``rtl`` fails as in R17s (2,251 registers), so SIGNOFF FAIL
+Q13   R17's build          ``rtl``       ``--only rtl,macros -j 4``: ``rtl`` passes 7 of 7 in 257 s
+L1    R17's database,      lockstep      ``make rtl-lockstep``: 12 of 12 runs, 8,024,580 compares, no
+      2568148                            difference; the bad netlist copy fails at its first credit
+B3    mutant copies of     bench         ``merge_load`` and ``same_row`` fail at the ports on bank 1's
+      d9bc826's RTL                      bound held true and bank 4's forwarding flag held at 0, and
+                                         pass on the intact RTL at depths 8 and 2
+R17f  R17's build,         sign-off      ``make signoff``'s command and checks: SIGNOFF OPEN, 29 checks
+      161b76a                            pass, ``rtl`` open (2,250 registers); mutants 30 of 30 and 20
+                                         of 20; lockstep 12 of 12 runs; project checks pass but the
+                                         clock report (skew 154.4 ps over every sink)
 ====  ===================  ============  ==============================================================
 
 Records
@@ -256,3 +268,5 @@ Records
 * `Bench seeds of the reset runs <v1_bench_seeds.rst>`_ (run V1)
 * `Release 1.3: scheduler repairs, seeded bench and the whole run R17 <r17_release_1_3.rst>`_
   (runs B2, V2 and R17)
+* `Release 1.3: depth sweep, mutant survivors, lockstep and the sign-off runs on R17
+  <r17f_lockstep_signoff.rst>`_ (runs S15, R17r, Q13, L1, B3 and R17f)

@@ -10,22 +10,22 @@ status link, and read responses return on the credit link. The block is one flat
 `fosston_vcs`, in ASAP7 on an L-shaped outline, with a 900 MHz core clock, a 625 MHz fabric clock
 and ten SRAM macros.
 
-**Release 1.3 (commit dee9e04) is not signed off.** It is release 1.2's function (the `PORT_STOP` register)
-built from synthesis, with three scheduler faults repaired: a WRR weight lowered inside a turn
-gave the class up to 16 extra picks, a bank fed only with picks completed two read-modify-writes in
-five cycles (360 M credits/s where 450 M/s is required), and ports whose picks met a full bank
-could be left without credits. Run R17 built it from a clean clone to GDS and views, the ECO stage
-repairing slew and two macro leads on the routed database, and the project's own checks passed on
-it but for the clock report, which fails the 80 ps skew target over every `clk_core` sink (154.4
-ps at SS). That miss is listed under Open items, so the release does not meet every target of the
-specification. The sign-off command's run on R17's build
-(`signoff run signoff/fosston_vcs.toml -j 8 --record`, run R17s) gave SIGNOFF FAIL: 28 checks passed
-and `rtl` failed on 2,250 of 8,576 registers and one macro input, with `gatesim` in the same run, as
-in release 1.2's runs R16 and Q11, where `rtl` alone passed on the same files. That is listed as a
-`tool:` row (see Open items); the run also wrote the record of figures. The release bars
-(`--release`) have not been run on release 1.3. The figures below
-come from R17 on commit dee9e04; the later commits change only documents, run records and the
-bench's depth sweep script.
+**Release 1.3 (design of commit dee9e04) is not signed off.** It is release 1.2's function (the
+`PORT_STOP` register) built from synthesis, with three scheduler faults repaired: a WRR weight
+lowered inside a turn gave the class up to 16 extra picks, a bank fed only with picks completed two
+read-modify-writes in five cycles (360 M credits/s where 450 M/s is required), and ports whose picks
+met a full bank could be left without credits. Run R17 built it from a clean clone to GDS and
+views, the ECO stage repairing slew and two macro leads on the routed database. Later commits add
+bench tests, the lockstep check and documents, and change no RTL, flow script or constraint.
+
+Two things keep the release from sign-off. The core clock misses the 80 ps skew target over
+every sink (154.4 ps at SS, clock report), and the sign-off command's `rtl` check gives two verdicts
+on the same files: it fails in every whole run on R17's build (R17s, the release run R17r and the
+final run R17f) and passes when run alone or beside one other check (R17a, Q13). Both are listed
+under Open items, and the project's lockstep of the RTL and the final netlist stands in for `rtl`
+(it passed in R17f's checks with no difference). The final run R17f (`make signoff`'s sign-off
+command and project checks on R17's build at commit 161b76a) gave SIGNOFF OPEN: 29 checks passed, and `rtl`, the one that failed, is on the pending list. The figures below
+come from R17 (design of commit dee9e04) and from R17f (commit 161b76a), as the table names.
 
 ![Routed Fosston-VCS](runs/routed_r17.png)
 
@@ -40,7 +40,7 @@ southeast arm.
 
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
-| 1.3 | dee9e04 | release 1.2's function with `PORT_STOP` in the RTL, built from synthesis; the WRR turn, a bank's rate under a stream of picks and the service of ports whose bank is full repaired; seeded bench | not signed off (see below) |
+| 1.3 | dee9e04 (design), 161b76a (bench and checks) | release 1.2's function with `PORT_STOP` in the RTL, built from synthesis; the WRR turn, a bank's rate under a stream of picks and the service of ports whose bank is full repaired; seeded bench | not signed off: core clock skew over every sink, and `rtl` gives two verdicts (see Open items) |
 | 1.2 | a0682bc | `PORT_STOP` as a functional ECO on release 1.1's final database | not signed off: `rtl` gave two verdicts on the same files (runs R16, Q8 to Q11) |
 | 1.1 | 9680ac9 | release 1.0's RTL with the clock trunk routed on M6 and M7 | SIGNOFF PASS and every project check (run R13) |
 | 1.0 | 3b1c87b | first release | SIGNOFF PASS, but the rule report failed on 1,103 trunk segments below M6 (run R6) |
@@ -53,11 +53,13 @@ registers only.
 
 ## Targets and results
 
-Every figure comes from run R17 (commit dee9e04): the block built from synthesis to GDS by the
-flow, the sign-off command's run on that build, and the project's checks of `make signoff`. The
-run record is `runs/r17_release_1_3.rst`.
+The layout figures come from run R17 (design of commit dee9e04), the block built from synthesis
+to GDS by the flow. The sign-off command's figures and the project's checks come from run R17f,
+which ran `make signoff`'s sign-off command and project checks on R17's build at commit 161b76a;
+the bench's link rate at each depth comes from run S15. The run records are
+`runs/r17_release_1_3.rst` and `runs/r17f_lockstep_signoff.rst`.
 
-| Target | Specification | Measured (R17) | Source |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, setup at SS (0.63 V, 100 C) | 900 MHz, 33 ps uncertainty | met, +16.5 ps (paths through a macro are estimates: typical-only macro Liberty) | sign-off `slack` |
 | Fabric clock, setup at SS | 625 MHz, 48 ps uncertainty | met, +59.2 ps (paths through a macro are estimates, as above) | sign-off `slack` |
@@ -73,7 +75,7 @@ run record is `runs/r17_release_1_3.rst`.
 | Clock trunk on M6 and M7 only | no trunk below M6 | met, 0 segments below M6 outside pin access | rule report |
 | DRC | no class beyond a stock block's | no violation outside the 14 rule classes that stock blocks break too, in the deck's draw of 65 of the die's 325 windows; the other windows not checked | sign-off `drc` |
 | LVS | clean | clean: 0 shorts, 0 opens (the kit has no LVS deck, so the GDS's metal and vias are traced to the cells' pins and no device is extracted) | sign-off `lvs` |
-| RTL against the final netlist | proved | **not shown**: failed in R17s beside `gatesim` (2,250 of 8,576 registers, one macro input); see Open items | sign-off `rtl` |
+| RTL against the final netlist | proved | **not shown by the sign-off command**: `rtl` fails in whole runs and passes alone on the same files (see Open items); the lockstep under the bench passed 12 of 12 runs, 8,223,660 output compares, no difference (R17f) | sign-off `rtl`, `make rtl-lockstep` |
 | Outline | at most 30,852 um2 of box | 30,851 um2 (248.40 x 124.20 um) | sign-off `goals` |
 | Status throughput | 625 M/s | 625 M/s | bench `workload` |
 | Link rate at `BANK_QUEUE_DEPTH` 2, 4 and 8, uniformly random flows | 625 M/s | met at each depth: 625.0 M/s of status and 623.1 M/s of credits, 37.3% bank use, the same figures at all three | `tb/depth_sweep.sh`, run S15 |
@@ -83,8 +85,8 @@ run record is `runs/r17_release_1_3.rst`.
 | Size | about 50,000 instances (an estimate) | 47,076 cells synthesized, 55,078 instances routed (51,526 cells, 3,542 taps, 10 macros), at depth 8, the setting nearest the estimate; not padded | sign-off `size`, cell report |
 | Starting utilization after the scan swap | 52% | **54.0% of the L**: the outline is frozen at RTL freeze, and release 1.3's RTL synthesizes to 4,518 more cells than release 1.1's | floorplan report |
 | Utilization of the L, routed | at most 65% | 56.7% | cell report |
-| Coverage | 90% of lines and branches | 99.1% of lines and 98.8% of branches | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20; two survivors: the bank's result-room bound stuck at true (`fvs_bank.sv` line 216) and bank 4's forwarding flag from the modified row stuck at 0 (line 246) | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.1% of lines and 98.8% of branches (R17f) | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 (R17f) | sign-off `mutants` |
 
 ## Open items
 
@@ -95,21 +97,20 @@ The sign-off command takes one list of open items, `signoff/pending`, which hold
   to 100 ps ahead of the registers that drive them (specification, Macro taps), and each clock
   gate's pin sits ahead of its registers by the gate's delay and the tree below it, so the target
   cannot be met over every sink with the clock structure as it stands.
-- `rtl` (`tool:` rows): in R17s, with `gatesim` in the same run of the sign-off command, `rtl`
-  failed on 2,250 of 8,576 registers and one macro input. The same check gave two verdicts on the
-  same files in release 1.2 (runs R16, Q8 to Q11), and in a first pass on release 1.3's build
-  without `gatesim` it passed (117 of 26,277 compare points on random cycles). Run alone on R17's final build (R17a, `--only rtl -j 4`), it passed 7 of 7 in 275 s (117 of 26,277 compare points on random cycles), so the command gives two verdicts on the same files. The own
-  check that stands in for it, the lockstep of the RTL and the final netlist under the testbench
-  (`make rtl-lockstep`), passed on R17's database in all 12 runs with no difference.
+- `rtl` (`tool:` rows): in every whole run of the sign-off command on R17's build (R17s, R17r
+  and R17f) `rtl` leaves 10 registers of the RTL and 16 of the netlist without a partner and then
+  finds about 2,250 of 8,576 registers and one macro input differing. On the same files alone
+  (R17a) or beside `macros` only (Q13) it matches 8,599 registers and passes 7 of 7 (117 of 26,277
+  compare points on random cycles). The same fault was seen on release 1.2 (runs R16, Q8 to Q11).
+  The project's lockstep of the RTL and the final netlist (`make rtl-lockstep`, below) stands in
+  for it. On R17's database it passed every one of the 12 bench runs with 8,223,660 output
+  compares and no difference (run R17f), and it rejects a netlist copy with one register bit
+  inverted.
 - An earlier `reset_phase` failure (a reset at one release phase left the tracked DRR order one
   step ahead of the model) has not been seen again in seeds 1 to 1,000 since the bench's booking of
   fabric reset losses was mended (run V2). Its cause is not found.
 
-The mutant check passed with two survivors, which are weaknesses of the bench and not yet mended:
-no run fills a bank's result queue while the merge serves other banks (the bank's directed unit
-test does, and fails on a copy without the bound), and no run in the draw reads one row of bank 4
-twice in a row. The starting utilization after the scan swap (54.0% against 52%) is in the table
-above.
+The starting utilization after the scan swap (54.0% against 52%) is in the table above.
 
 ## Documents
 
@@ -120,8 +121,9 @@ above.
 - `doc/integration.rst`: what chip integration needs: outline, pins and their order, clocks,
   budgets, resets, supplies, reserved tracks, scan and the known limits.
 - `doc/design_review.rst`: the review findings with their fixes and the tests that cover them.
-- `runs/`: the run table and the records of the runs that decided something. Release 1.3's is
-  `runs/r17_release_1_3.rst`.
+- `runs/`: the run table and the records of the runs that decided something. Release 1.3's are
+  `runs/r17_release_1_3.rst` (the build R17) and `runs/r17f_lockstep_signoff.rst` (the depth
+  sweep, the mutant tests, the lockstep and the sign-off runs on R17's build).
 
 ## Building and testing
 
@@ -171,12 +173,12 @@ QN, so a register without reset can start at opposite values in the two copies.
 
 The first difference prints `LOCKSTEP FAIL <time in ns> <port> rtl=<hex> gates=<hex>` and stops
 the run. The check passes only when every one of the 12 runs of `design.json` prints `BENCH PASS`
-with at least one compare and no difference. On R17's database the build took 25 minutes (one
-large C++ file, as for the testbench alone) and the 12 runs 3 minutes, four at a time, with
-8,024,580 compares and no difference. `make rtl-lockstep-bad` edits the netlist copy with
+with at least one compare and no difference. On R17's database in run R17f the build took 29
+minutes (one large C++ file, as for the testbench alone) and the 12 runs 3 minutes, four at a
+time, with 8,223,660 compares and no difference. `make rtl-lockstep-bad` edits the netlist copy with
 `tests/cases/lockstep_bitmap_bit.sed`, which inverts the data input of bit 5 of the flow
-scheduler's bitmap row register, and the workload run must fail. On R17's database it fails at
-the first credit (`LOCKSTEP FAIL 535.984 crd_valid rtl=1 gates=0`). Both targets read the final
+scheduler's bitmap row register, and the workload run must fail. In R17f it fails at the first
+credit (`LOCKSTEP FAIL 535.984 crd_valid rtl=1 gates=0`). Both targets read the final
 database, so `make signoff` runs them and `make ci` does not.
 
 The clock trunk is routed by the stacked-trunk scheme (`TRUNK_SCHEME=2`, the default since
