@@ -140,10 +140,11 @@ It runs the unit tests, the four-state reset check, `signoff run signoff/fosston
 lock,design,bench,coverage,mutants`, the bench's scheduler tests at `BANK_QUEUE_DEPTH` 2 (`make
 bench-depths`), the flow through global placement with the floorplan check and `signoff run
 --early` on the placed database, and the scan shift simulation, each with its bad-input case.
-A local `make ci` of commit dee9e04 on seven cores took 96 minutes and passed: the sign-off
-command's function checks 57 minutes (the bench build is one large C++ file, and the mutants
-rebuild it), the depth 2 bench build and runs about 20 minutes, and the flow through global
-placement, the unit tests and the scan shift the rest. Other targets: `make synth`, `floorplan`, `pdn`, `place`, `clock`, `global-route`,
+At commit 161b76a every target of `make ci` passed locally in two clean clones: the unit tests,
+the four-state checks and the sign-off command's function checks on four to seven cores in about
+two hours beside a whole sign-off run (the bench build is one large C++ file, and the mutants
+rebuild it), and the depth 2 bench with its five tests, the flow through global placement and the
+scan shift on eight cores in 37 minutes. Other targets: `make synth`, `floorplan`, `pdn`, `place`, `clock`, `global-route`,
 `route`, `eco`, `finish`, `gds`, `views` (LEF, Liberty at SS and FF, netlist, SPEF, boundary SDC),
 `views-readback`, `layout-checks`, `assertions-bad` (the testbench with assertions on, on the
 intact RTL and on three broken copies, in each of which one named RTL assertion must fire),
