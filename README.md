@@ -21,7 +21,7 @@ bench tests, the lockstep check and documents, and change no RTL, flow script or
 Two things keep the release from sign-off. The core clock misses the 80 ps skew target over
 every sink (154.4 ps at SS, clock report), and the sign-off command's `rtl` check gives two verdicts
 on the same files: it fails in every whole run on R17's build (R17s, the release run R17r and the
-final run R17f) and passes when run alone or beside one other check (R17a, Q13). Both are listed
+final run R17f) and passes when run alone or beside `macros` only (R17a, Q13). Both are listed
 under Open items, and the project's lockstep of the RTL and the final netlist stands in for `rtl`
 (it passed in R17f's checks with no difference). The final run R17f (`make signoff`'s sign-off
 command and project checks on R17's build at commit 161b76a) gave SIGNOFF OPEN: 29 checks passed, and `rtl`, the one that failed, is on the pending list. The figures below
